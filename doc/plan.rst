@@ -1,0 +1,212 @@
+Gilthead-VDSP tile plan
+=======================
+
+The Gilthead-VDSP tile is an 8-lane complex vector DSP for channel estimation
+and equalization. It is one of 24 identical tiles in the baseband array of a
+massive-MIMO base-station chip, and the adjacent sequencer feeds it decoded
+VLIW bundles. The tile is closed as one flat level, ``vdsp_tile``, on ASAP7 at
+1.05 GHz with 32 ``fakeram_256x64`` macros of the new memory release.
+
+Everything seen at the ports and registers is specified in the interface note
+(*Gilthead-VDSP tile interface*). This note gives the structure, the clocks,
+the memories, the floorplan and the budgets behind them.
+
+Function
+--------
+
+* Eight lanes, each with a complex multiplier on 16-bit I/Q, four 40-bit
+  complex accumulators, and rounding and saturation. Each lane does one
+  complex MAC a cycle, so the tile sustains one 8x8 complex matrix-vector
+  product every 8 cycles.
+* A reduction tree sums the accumulators of lane pairs, quads or all eight.
+* Four address generators with 2-D strides. Generators 0 and 1 load, 2 and 3
+  store.
+* A load/store crossbar between the four vector banks, the four matrix banks,
+  the lanes and the register file. It stalls on bank conflicts.
+* An operand register file of 8 x 256 bits with three read and two write
+  ports, and a 32-bit scalar path for loop counts and addresses.
+* Bundle decode and issue, with one global stall.
+* Streams of 256 bits in and out, the 128-bit bundle port and a 32-bit
+  AHB-Lite slave for descriptors and mode registers.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Content
+   * - top
+     - ``vdsp_tile``
+     - ports, reset copies, unit wiring
+   * - lanes
+     - ``vdsp_lanes``
+     - lanes, reduction tree, rounding, readout word
+   * - memory
+     - ``vdsp_memory``
+     - address generators, arbitration, eight banks, load and store paths,
+       crossbar register
+   * - issue
+     - ``rtl/ctrl``
+     - bundle buffer, decode, global stall, scalar path, register file,
+       stream buffers, core configuration
+   * - fabric
+     - ``rtl/fabric``
+     - AHB-Lite slave and the fabric half of the crossing
+   * - clocks
+     - ``rtl/clock``
+     - clock-gate wrapper, synchronizer wrapper, root clock gates
+
+Pipeline
+--------
+
+The tile is statically scheduled. A bundle is accepted into a small bundle
+buffer, decoded in the D register and issued into the I registers. The stall
+for a cycle is decided in the cycle before, from the D register and the
+registered state of the generators and buffers, and every unit keeps its own
+registered copy of it. So the stall never forms a long combinational path
+across the die.
+
+A vector load takes 4 slots from issue to the lane operand register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Stage
+     - Work
+   * - 0
+     - issue
+     - issue registers hold the word address
+   * - 1
+     - address
+     - arbitration and address mux drive the bank's four macros
+   * - 2
+     - SRAM read
+     - 240 ps derated access, read wire and the 8:1 bank mux of the slice
+   * - 3
+     - crossbar
+     - element select, broadcast, route to lanes and register file
+   * - 4
+     - operand
+     - lane operand register and register-file row written
+
+The lane pipeline is L1 (radix-4 Booth partial products and carry-save
+compression), L2 (carry-propagate adds and complex combine), L3 (accumulate)
+and L4 (rounding and saturation). The accumulate reads its accumulator, adds
+and writes back in one cycle, so back-to-back MACs into one accumulator need
+no forwarding. The reduction tree registers after each adder level, and the
+readout word is padded to reach the result buffer 8 slots after issue on both
+paths.
+
+Memories
+--------
+
+Each bank of 256 x 256 bits is four ``fakeram_256x64`` macros with a common
+address, chip enable and write enable. Slice s holds bits 64s+63 to 64s, the
+elements of lanes 2s and 2s+1. Each macro sits behind the wrapper
+``vdsp_sram``.
+
+* The macro is 16.72 x 42 um, with every signal pin on its west edge on M4.
+* Its Liberty view is typical only, so the constraints derate it by 10%: 218 ps
+  access becomes 240 ps, and 50 ps setup and hold become 55 ps.
+* The chip enable is low in every cycle without an access.
+* The kit's simulation model ORs a write into the old word, so the project
+  has its own model: plain write, old data on a read during a write, and an
+  undefined output after a cycle without access.
+* The release set-up script builds the run-time kit views under ``build/kit``
+  and removes the withdrawn ``fakeram7_256x256`` shape from them.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Setup / hold uncertainty
+   * - ``core_clk``
+     - ``clk``
+     - 0.952 ns (func), 10 ns (shift)
+     - 30 ps / 8 ps
+   * - ``fab_clk``
+     - ``hclk``
+     - 2.5 ns (func), 10 ns (shift)
+     - 75 ps / 8 ps (30 ps / 8 ps in shift)
+
+* The clocks are asynchronous. Every crossing goes through the request and
+  acknowledge handshake with two-flop synchronizers, and the held data is
+  bounded by a maximum delay of one core period.
+* ``core_clk`` enters at the middle of the north edge, and its trunk runs to
+  the core centre. The root clock gates sit there: one per lane, one per bank,
+  one per register-file row group and one for the control. Each drives its own
+  balanced subtree. The enable flops sit beside the gates, are clocked from an
+  ungated branch padded to leaf depth, and reset to open.
+* Every gate is forced open while its domain's reset is asserted and while
+  ``scan_en`` is high.
+* The core-clock skew limit of 60 ps covers every core-clock register and SRAM
+  clock pin. The SRAM clock pins hang on the register tree.
+* Both resets are synchronous and active low, because ASAP7 has no scan flop
+  with an asynchronous reset.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.3:1, wider than tall. The first cut is
+derived from the estimates:
+
+* Standard cells, scan flops included: about 14,000 um2.
+* Macros: 32 x 16.72 x 42 um = 22,470 um2.
+* At the required starting utilization of 63%, the core is about 58,000 um2,
+  or 275 x 211 um.
+
+The tile is bit-sliced in four rows. Row s holds slice s of all eight banks,
+lanes 2s and 2s+1, bits 64s+63 to 64s of the register file and crossbar, and
+both streams. Data moves west to east within a row, and only control, the
+broadcast element and the reduction tree cross rows.
+
+* Vector banks are west of the centre and matrix banks east of it. Each bank
+  is one column of four macros, slice 0 at the south. Columns are paired with
+  their pins facing a shared channel of about 10 um, which holds the bank's
+  address drivers, the slice's bank mux and the hold buffers.
+* Lanes, register file and crossbar fill the centre, two lanes a row, and the
+  reduction tree sits in its middle column. The centre region extends through
+  the north strip, because the centre alone would place near 71%.
+* The north strip holds bundle decode and issue, the generators, the scalar
+  path and the AHB block at its sides.
+* Sample-stream pins are on the west edge and result-stream pins on the east
+  edge, each at the height of its row. Bundle, AHB, clock, reset and scan pins
+  are on the north edge.
+* Soft blockages keep the pin channels free of unrelated logic, and a tap is
+  placed in every channel row segment.
+* Signals use M1 to M7. M8 and M9 carry only power.
+
+Power
+-----
+
+* Rails on M1 and M2, a mesh on M5 and M6, and straps on M7, M8 and M9. The
+  supply pins are the M9 straps.
+* Static IR drop of at most 3% per rail. The array's bumps, one per rail
+  every 50 um in each direction with 16 um pads, are given to sign-off as sets
+  of source points on the M9 straps under each pad.
+* Every macro counts 2.5 mW when accessed every cycle, so the bank groups draw
+  about 2.7 W/mm2 from the macros alone. The M8 and M9 straps are widened over
+  the bank columns.
+* Idle power is standard-cell power with the core clock running, no bundles
+  and both streams idle. It must be at most 15% of full load. The global stall
+  closes every root gate when no bundle issues.
+* Synthesis maps to LVT only, and only timing repair may use SLVT, up to 35% of
+  instances.
+
+Verification
+------------
+
+The reference model writes each kernel's stimulus, expected results and cycle
+count into ``tests/cases``. The self-checking testbench is written from the
+interface note and compares results and cycle counts exactly. Its workload run
+streams 64 back-to-back products and gives the activity for power, with an
+idle window after the load.

@@ -270,7 +270,9 @@ strides and counts leave the position alone.
 
 Each access uses the address that the position holds when its bundle issues,
 after every earlier bundle's advance. A scalar SETBASE, SETSTRIDE or SETCOUNT
-in slot t takes effect for the accesses of slot t + 2 and later.
+in slot t takes effect for the accesses of slot t + 2 and later. Slot t + 1
+still uses the old settings, and the restart of a SETBASE replaces the
+advance of slot t + 1, so slot t + 2 accesses the new base.
 
 Reset values: base 0, stride0 1, count0 0, stride1 0, count1 0.
 
@@ -284,6 +286,7 @@ values, sign-extended to 40 bits before the accumulate.
 
 A lane whose bit in ``CTRL.lane_en`` is clear ignores MACs and loads into its
 operand registers, keeps its accumulators, and gives zero to every readout.
+Loads into register-file rows are not affected.
 
 Readout and rounding
 --------------------
@@ -367,6 +370,8 @@ Ordering rules where requests meet
   in slot t and a load to a row in slot t + 4): the readout is written and
   the load word is not. The sequencer's compiler must avoid both.
 * Both write ports on one row in one cycle: write port 1 wins.
+* Both load paths into one lane operand register in one bundle: load path 1
+  wins.
 * An AHB write of a descriptor or mode register is applied between two issue
   slots. Bundles that issue after it see the new value, and the others the
   old value. The slot at which this happens is not fixed.
@@ -380,7 +385,7 @@ cycle ahead of the slot, when:
 
 * no valid bundle is waiting to issue (a gap on the bundle port),
 * generators of one bundle collide on a bank, one cycle for each losing
-  access,
+  access, summed over all banks, right after the bundle's slot,
 * a bundle pops the sample stream and the sample buffer holds no word for it,
 * a bundle pushes the result stream and the words held and in flight fill the
   result buffer,
@@ -483,9 +488,16 @@ it high. A word that moved at the edge that first sampled ``rst_n`` low is
 discarded with the rest of the pipeline.
 
 While the core is in reset, an AHB access to a core-domain register gets
-ERROR. A core-domain access that is waiting when the core enters reset ends
-with ERROR too. It never takes effect after the reset, because the core side
-waits for the request to go low before it serves another.
+ERROR. The fabric side learns of the core reset through a synchronized flag,
+which lags the core by up to three fabric cycles in both directions. An access
+gets ERROR when the flag is still high three fabric edges after its address
+phase, or rises while its request is up. So an access that starts in the last
+one or two fabric cycles of a core reset may be served normally once the core
+is out of reset. A core-domain access that is waiting when the core enters
+reset ends with ERROR. It never takes effect after the reset, because the core
+side waits for the request to go low before it serves another. Writes to
+read-only core-domain registers cross like other writes, so they also get
+ERROR during a core reset, while a write to ID always gets OKAY.
 
 ``hresetn`` resets the AHB slave and the fabric half of the handshake, and
 nothing in the core domain, so the configuration is unchanged. The slave is

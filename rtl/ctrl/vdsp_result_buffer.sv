@@ -70,15 +70,36 @@ module vdsp_result_buffer
     assign entry[e] = word;
   end
 
-  // OUTPUT SELECT
+  // HEAD REGISTER
+  // The port is driven straight from a register so that the 430 ps output budget holds
+  // no multiplexer. It takes the next entry as the head word leaves, or the pushed word
+  // when that word becomes the head.
+  logic [3:0]           next_pointer;
+  logic                 head_from_push;
+  logic                 head_load;
+  logic [WORD_BITS-1:0] next_word;
+  logic [WORD_BITS-1:0] head_word;
+
+  assign next_pointer = read_pointer == 4'(RESULT_DEPTH - 1) ? 4'd0 : read_pointer + 4'd1;
+  assign head_from_push = push && (count == 4'd0 || (count == 4'd1 && depart));
+  assign head_load = head_from_push || (depart && count > 4'd1);
+
   always_comb begin
-    res_data = entry[0];
+    next_word = entry[0];
     for (int e = 1; e < RESULT_DEPTH; e++) begin
-      if (read_pointer == 4'(e)) begin
-        res_data = entry[e];
+      if (next_pointer == 4'(e)) begin
+        next_word = entry[e];
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_word <= head_from_push ? push_word : next_word;
+    end
+  end
+
+  assign res_data = head_word;
 
   push_without_reservation : assert property (@(posedge clk) disable iff (reset) !(push && count == reserved));
 

@@ -1,0 +1,32 @@
+source flow/settings.tcl
+source flow/load.tcl
+set_thread_count $threads
+read_stage 2_scan
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+read_sdc constraints/func.sdc
+source $kit/flow/setRC.tcl
+set_dont_use [concat $dont_use_cells $slvt_cells]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The flow leaves the scan enable free, so that shift paths are buffered and repaired
+# as well; the reports below put functional mode back.
+unset_case_analysis [get_ports scan_en]
+
+# FIRST PLACEMENT AND STITCHING
+global_placement -density $place_density
+source flow/scan_stitch.tcl
+buffer_ports
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -skip_initial_place -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+write_stage 3_place
+
+# REPORTS
+source flow/reports.tcl
+report_stage 3_place

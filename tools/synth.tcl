@@ -20,7 +20,12 @@ read_lef $kit/lef/fakeram_256x64.lef
 set_dont_use {*DFFHQx4* *DFFASRHQN* *DFFLQ* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # SOURCES
-read_rtl -top $::env(TOP) -unit_per_file {*}$::env(RTL_FILES)
+# A trial build may set the lane count (LANES=4); the tile is built with the RTL's default.
+set parameters {}
+if {[info exists ::env(SYNTH_LANES)]} {
+    lappend parameters -parameter LANES=$::env(SYNTH_LANES)
+}
+read_rtl -top $::env(TOP) -unit_per_file {*}$parameters {*}$::env(RTL_FILES)
 
 # REGISTERS
 # Registers keep their names and polarity, so that sign-off can pair them with the RTL.
@@ -31,7 +36,8 @@ set_design_rules -same_polarity
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $out/stages
 report_results
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt

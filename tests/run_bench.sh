@@ -1,13 +1,26 @@
 #!/bin/sh
-# Usage: tests/run_bench.sh [sim|verilator|both] [RUN_PATTERN]
+# Usage: [LANES=4] tests/run_bench.sh [sim|verilator|both] [RUN_PATTERN]
 set -eu
 
 cd "$(dirname "$0")/.."
 mode=${1:-both}
 pattern=${2:-.}
+lanes=${LANES:-8}
 build=build/tb
+top=vdsp_tile_tb
 period=0.952
 export TMPDIR=/tmp
+
+# The tile's parameter is set for a build of the simulator alone, by a defparam in a second
+# top under build/, so the sources and design.json keep the built size.
+if [ "$lanes" != 8 ]; then
+    if [ "$mode" != sim ]; then
+        echo "run_bench: LANES=$lanes runs in the simulator only"
+        exit 1
+    fi
+    build=build/tb_lanes$lanes
+    top=vdsp_tile_tb,bench_lanes
+fi
 mkdir -p "$build/logs"
 
 # FILE LIST
@@ -23,6 +36,10 @@ done
     echo tests/tb/vdsp_tb_pkg.sv
     echo tests/tb/vdsp_tile_tb.sv
 } >"$build/bench.f"
+if [ "$lanes" != 8 ]; then
+    printf 'module bench_lanes;\n  defparam vdsp_tile_tb.dut.LANES = %s;\nendmodule\n' "$lanes" >"$build/lanes.sv"
+    echo "$build/lanes.sv" >>"$build/bench.f"
+fi
 
 # RUNS
 # The runs are those of design.json, with the list below until that file names them.
@@ -76,10 +93,11 @@ while read -r run; do
     if [ "$mode" != verilator ]; then
         log="$build/logs/$name.sim.log"
         # shellcheck disable=SC2086
-        tools/sim.sh "$build/bench.f" vdsp_tile_tb "$build/sim" $run +period_ns=$period >"$log" 2>&1 || true
+        tools/sim.sh "$build/bench.f" "$top" "$build/sim" $run +period_ns=$period >"$log" 2>&1 || true
         last=$(grep -v '^- ' "$log" | tail -1)
         if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
             echo "pass  simulator  $name"
+            if [ "$mode" = sim ]; then grep "^FIGURE" "$log" || true; fi
         else
             echo "FAIL  simulator  $name: $last"
             failed=1

@@ -1240,25 +1240,25 @@ module vdsp_tile_tb;
       program_run($sformatf("sample pop read %0d slots later", k));
     end
 
-    // load into a row: written at the end of t + 4, read from t + 5
+    // load into a row through either load path: written at the end of t + 4, read from t + 5
     random_words(2, more);
     program_clear();
     prog_fill(32, more);
-    prog_pop(4, more[0]);
-    prog_setbase(1, 33, 2);
     add_nops(2);
     program_run("row load set-up");
-    for (int k = 4; k <= 5; k++) begin
-      program_clear();
-      prog_pop(4, more[0]);
-      prog_setbase(1, 33, 2);
-      void'(add_bundle(b_load('0, 1, AG_HOLD, DST_ROW, 4)));
-      add_nops(k - 1);
-      void'(add_bundle(b_mac('0, MAC_MUL, 0, BSEL_ELEMENT, 4, 0, 1'b0)));
-      void'(add_bundle(b_readout('0, 0, 0, 0, 1'b1, 1'b0, 0)));
-      add_nops(9);
-      add_expect((k >= 5) ? more[1] : more[0]);
-      program_run($sformatf("row load read %0d slots later", k));
+    for (int path = 0; path < 2; path++) begin
+      for (int k = 4; k <= 5; k++) begin
+        program_clear();
+        prog_pop(4, more[0]);
+        prog_setbase(path, 33, 2);
+        void'(add_bundle(b_load('0, path, AG_HOLD, DST_ROW, 4)));
+        add_nops(k - 1);
+        void'(add_bundle(b_mac('0, MAC_MUL, 0, BSEL_ELEMENT, 4, 0, 1'b0)));
+        void'(add_bundle(b_readout('0, 0, 0, 0, 1'b1, 1'b0, 0)));
+        add_nops(9);
+        add_expect((k >= 5) ? more[1] : more[0]);
+        program_run($sformatf("row load on path %0d read %0d slots later", path, k));
+      end
     end
 
     // readout into a row: written at the end of t + 8, read from t + 9
@@ -1591,6 +1591,71 @@ module vdsp_tile_tb;
     add_expect(a_words[0]);
     add_expect(store_words[1]);
     program_run("load and two stores on one word");
+
+    test_bank_rows();
+  endtask
+
+  task automatic ag_set(int g, int base, int stride0, int count0, int stride1, int count1);
+    ahb_write(reg_ag(g, 1), {4'd0, stride1[11:0], 4'd0, stride0[11:0]});
+    ahb_write(reg_ag(g, 2), {16'd0, count1[7:0], count0[7:0]});
+    ahb_write(reg_ag(g, 0), base);
+  endtask
+
+  // Two rows of every bank written through both store paths, each store followed by one to
+  // another bank on the same path, then every word read back.
+  task automatic test_bank_rows();
+    logic [255:0] words[$];
+    logic [255:0] stored[2][$];
+    logic [127:0] b;
+    int bases[2];
+    int strides[2];
+    int row2;
+    int row3;
+
+    random_words(5, words);
+    program_clear();
+    for (int r = 0; r < 5; r++)
+      prog_pop(r, words[r]);
+    prog_pop(6, broadcast(32'h0000_0001));
+    add_nops(2);
+    program_run("bank row words");
+
+    // generator 2 on bank k, generator 3 on bank k + 4, rows 11/36 and 5A/7C of each bank
+    bases = '{12'h011, 12'h45A};
+    strides = '{12'h025, 12'h022};
+    ag_set(2, bases[0], 12'h100, 8, strides[0], 2);
+    ag_set(3, bases[1], 12'h100, 8, strides[1], 2);
+    program_clear();
+    for (int k = 0; k < 16; k++) begin
+      row2 = (k % 8 + k / 8) % 5;
+      row3 = (k % 8 + 2 * (k / 8) + 1) % 5;
+      b = b_store('0, 2, AG_STEP, row2);
+      b = b_store(b, 3, AG_STEP, row3);
+      void'(add_bundle(b));
+      stored[0].push_back(words[row2]);
+      stored[1].push_back(words[row3]);
+    end
+    add_nops(4);
+    program_run("two rows in every bank");
+
+    for (int path = 0; path < 2; path++) begin
+      ag_set(0, bases[path], 12'h100, 8, strides[path], 2);
+      program_clear();
+      for (int m = 0; m < 21; m++) begin
+        b = '0;
+        if (m < 16)
+          b = b_load(b, 0, AG_STEP, DST_A, 0);
+        if (m >= 4 && m < 20)
+          b = b_mac(b, MAC_MUL, 0, BSEL_BROADCAST, 6, 0, 1'b0);
+        if (m >= 5)
+          b = b_readout(b, 0, 0, 0, 1'b1, 1'b0, 0);
+        void'(add_bundle(b));
+      end
+      add_nops(9);
+      foreach (stored[path][k])
+        add_expect(stored[path][k]);
+      program_run($sformatf("bank rows stored by path %0d read back", path + 2));
+    end
   endtask
 
   // TEST: AHB REGISTERS
@@ -1684,10 +1749,108 @@ module vdsp_tile_tb;
     ahb_expect(REG_CTRL, CTRL_RESET, '1, "CTRL after refused writes");
     ahb_expect(reg_scalar(1), 0, '1, "S1 after refused writes");
 
+    test_generator_walk();
     test_pipelined_ahb();
     test_transfer_kinds();
     test_ahb_during_traffic();
     test_modes();
+  endtask
+
+  // GENERATOR POSITIONS
+  typedef struct {
+    int base;
+    int stride0;
+    int stride1;
+    int count0;
+    int count1;
+    int address;
+    int row_start;
+    int i;
+    int j;
+  } walk_t;
+
+  function automatic walk_t walk_advance(walk_t w);
+    int last0;
+    int last1;
+    last0 = (w.count0 == 0) ? 255 : w.count0 - 1;
+    last1 = (w.count1 == 0) ? 255 : w.count1 - 1;
+    if (w.i < last0) begin
+      w.i++;
+      w.address = (w.address + w.stride0) & 32'h7FF;
+    end else if (w.j < last1) begin
+      w.i = 0;
+      w.j++;
+      w.row_start = (w.row_start + w.stride1) & 32'h7FF;
+      w.address = w.row_start;
+    end else begin
+      w.i = 0;
+      w.j = 0;
+      w.address = w.base;
+      w.row_start = w.base;
+    end
+    return w;
+  endfunction
+
+  function automatic walk_t walk_restart(walk_t w);
+    w.address = w.base;
+    w.row_start = w.base;
+    w.i = 0;
+    w.j = 0;
+    return w;
+  endfunction
+
+  // Every generator walks its pattern under random STEP, START and HOLD operations, and
+  // AGg_POS is compared with the pattern after each burst of bundles.
+  task automatic test_generator_walk();
+    walk_t walk[4];
+    logic [127:0] b;
+    int op;
+    int length;
+    int counts[4][2];
+
+    // one long row, single-word rows under START, short rows with many wraps, random
+    counts = '{'{0, 0}, '{1, 3}, '{3, 4}, '{0, 0}};
+    for (int round = 0; round < 4; round++) begin
+      for (int g = 0; g < 4; g++) begin
+        walk[g].base = $urandom % 2048;
+        walk[g].stride0 = $urandom % 4096;
+        walk[g].stride1 = $urandom % 4096;
+        walk[g].count0 = (round == 3) ? 1 + $urandom % 70 : counts[round][0];
+        walk[g].count1 = (round == 3) ? 1 + $urandom % 4 : counts[round][1];
+        walk[g] = walk_restart(walk[g]);
+        ag_set(g, walk[g].base, walk[g].stride0, walk[g].count0, walk[g].stride1, walk[g].count1);
+      end
+      for (int burst = 0; burst < 5; burst++) begin
+        program_clear();
+        length = (round == 0) ? 70 + 20 * burst : 1 + $urandom % 40;
+        for (int m = 0; m < length; m++) begin
+          b = '0;
+          for (int g = 0; g < 4; g++) begin
+            op = $urandom % 8;
+            if (round == 0 || op >= 4)
+              op = AG_STEP;
+            else if (round == 1 && m == 0)
+              op = AG_START;
+            if (g < 2)
+              b = b_load(b, g, op, (g == 0) ? DST_A : DST_B, 0);
+            else
+              b = b_store(b, g, op, $urandom % 8);
+            if (op == AG_START)
+              walk[g] = walk_restart(walk[g]);
+            if (op == AG_STEP || op == AG_START)
+              walk[g] = walk_advance(walk[g]);
+          end
+          void'(add_bundle(b));
+        end
+        add_nops(4);
+        program_run($sformatf("generator walk %0d.%0d", round, burst));
+        for (int g = 0; g < 4; g++)
+          ahb_expect(reg_ag(g, 3), {walk[g].j[7:0], walk[g].i[7:0], 5'd0, walk[g].address[10:0]}, '1,
+                     $sformatf("AG%0d_POS in walk %0d.%0d", g, round, burst));
+      end
+    end
+    for (int g = 0; g < 4; g++)
+      ag_set(g, 0, 1, 0, 0, 0);
   endtask
 
   // Back-to-back transfers, with another slave's wait states holding hready low.

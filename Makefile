@@ -21,7 +21,8 @@ DRT_SCRIPTS = flow/settings.tcl flow/load.tcl flow/detailed_route.tcl flow/repor
 FINAL_SCRIPTS = flow/settings.tcl flow/load.tcl flow/final.tcl
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc
 
-.PHONY: all kit synth floorplan scan place cts global_route route final eco picture check early power_sources clean FORCE
+.PHONY: all kit synth floorplan scan place cts global_route route final eco picture doc-picture check skew slvt flow-check \
+    early power_sources clean FORCE
 all: final picture check
 
 # Each stage records the content of its inputs, and runs again only when that changes.
@@ -116,9 +117,42 @@ picture: $(RUN)/layout.png
 $(RUN)/layout.png: flow/picture.tcl $(RUN)/3_place.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(RUN)/3_place.def IMAGE=$@ RESOLUTION=0.25 $(OPENROAD) flow/picture.tcl >$(RUN)/picture.log 2>&1
 
+# Small copy for the README, from the final layout. Cells vanish when drawn below about
+# a pixel each, so the picture is drawn fine and then scaled down.
+doc-picture: doc/layout.png
+doc/layout.png: flow/picture.tcl flow/scale_picture.py $(RUN)/7_final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(RUN)/7_final.def IMAGE=$(RUN)/layout.final.png RESOLUTION=0.25 \
+	    $(OPENROAD) flow/picture.tcl >$(RUN)/picture.final.log 2>&1
+	klayout -zz -rd source=$(RUN)/layout.final.png -rd target=$(RUN)/layout.small.png -rd width=560 \
+	    -r flow/scale_picture.py
+	@size=$$(stat -c %s $(RUN)/layout.small.png); \
+	    if [ $$size -gt 300000 ]; then echo "picture: $$size bytes, over 300 KB"; exit 1; fi
+	cp $(RUN)/layout.small.png $@
+
 # CHECKS
 check: $(RUN)/3_place.odb
 	$(OPENROAD) flow/check_floorplan.tcl
+
+# Core-clock arrival at every register and SRAM clock pin, each mode at each corner.
+# DB names another layout (the ECO's, or a test case).
+SKEW_RUNS = func/SS func/FF shift/SS shift/FF
+skew: $(RUN)/7_final.odb
+	@status=0; for run in $(SKEW_RUNS); do \
+	    mode=$${run%/*}; corner=$${run#*/}; log=$(RUN)/skew.$${mode}_$$corner.log; \
+	    MODE=$$mode CORNER=$$corner $(PNR) flow/skew.tcl >$$log 2>&1 || status=1; \
+	    grep '^skew' $$log || { tail -5 $$log; status=1; }; \
+	done; exit $$status
+
+slvt: $(RUN)/7_final.odb
+	tclsh flow/slvt_share.tcl
+
+# Constraints, macros, supplies, routing and the flow's own final timing, in both modes.
+flow-check: $(RUN)/7_final.odb
+	@status=0; for mode in func shift; do \
+	    log=$(RUN)/flow_check.$$mode.log; \
+	    MODE=$$mode $(PNR) flow/flow_check.tcl >$$log 2>&1 || status=1; \
+	    grep -E '^(PASS|OPEN|FAIL) |^flow check' $$log || { tail -5 $$log; status=1; }; \
+	done; exit $$status
 
 early: $(RUN)/3_place.odb $(CONSTRAINTS)
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(RUN)/3_place.def
@@ -126,6 +160,35 @@ early: $(RUN)/3_place.odb $(CONSTRAINTS)
 # Bump sources for the IR check, from the floorplan's M9 straps.
 power_sources: $(RUN)/1_floorplan.odb
 	$(OPENROAD) flow/power_sources.tcl
+
+# EQUIVALENCE
+# Scan is stitched after synthesis, so the final netlist is compared with scan_en held low
+# and without scan_out.
+EQUIV_DIR ?= build/equiv/$(notdir $(RUN))
+EQUIV_STAGES ?= $(RUN)/synth/stages
+CLOCK_PORTS ?= $(shell python3 -c "import json; print(' '.join(c['port'] for c in json.load(open('design.json'))['clocks']))")
+EQUIV_ENV = TOP=$(TOP) RTL_FILES="$(RTL_FILES)" CLOCK_PORTS="$(CLOCK_PORTS)" EQUIV_THREADS=4
+
+.PHONY: equiv-synth equiv
+equiv-synth: $(RUN)/0_synth.v
+	$(EQUIV_ENV) tools/equiv.sh $(RUN)/0_synth.v $(EQUIV_STAGES) $(EQUIV_DIR)/equiv_synth
+
+equiv: $(RUN)/0_synth.v $(RUN)/7_final.odb
+	$(EQUIV_ENV) HOLD=scan_en=0 REMOVE_PORTS=scan_out \
+	    tools/equiv.sh $(RUN)/7_final.v $(EQUIV_STAGES) $(EQUIV_DIR)/equiv_final
+
+# SIMULATION CHECKS
+# Scan shift through every chain of the final netlist, a four-state start from unknown on the
+# RTL and the synthesized netlist, and the bench at four lanes.
+.PHONY: scan-sim xcheck bench-lanes4
+scan-sim: $(RUN)/7_final.odb
+	python3 tests/scan/run_scan.py --netlist $(RUN)/7_final.v --record $(RUN)/3_place.log --work build/scan
+
+xcheck: $(RUN)/0_synth.v
+	python3 tests/xcheck/run_xcheck.py --netlist $(RUN)/0_synth.v --work build/xcheck
+
+bench-lanes4:
+	LANES=4 tests/run_bench.sh sim
 
 clean:
 	rm -rf $(RUN)

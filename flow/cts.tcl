@@ -52,9 +52,21 @@ foreach gate $root_gates {
 }
 puts "clock tree: $count root gates at the core centre"
 
+# CLOCK CELLS
+# The derates add a tenth of the insertion delay to the skew that the specification
+# limits, so the clock gates and the tree's buffers are taken in SLVT, which cuts the
+# insertion delay by about 50 ps at the slow corner.
+foreach inst [$block getInsts] {
+    if {[regexp {^(ICGx[0-9A-Za-z]+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> gate]} {
+        $inst swapMaster [[ord::get_db] findMaster ${gate}_ASAP7_75t_SL]
+    }
+}
+unset_dont_use $clock_buffers
+
 # TREE
 # The macros stay on the tree: each bank's gate drives only its four macros, and the
-# tree builder balances them with the registers.
+# tree builder balances them with the registers. The large buffers and a tight skew
+# bound, which gated and free branches share, keep the tree short and even.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -no_gate_clones
 
@@ -66,6 +78,11 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $slvt_cells
+set_dont_use $dont_use_cells
+
+# Hold is repaired at both corners; the fast one binds. The delay cells are freed for
+# it, since one of them replaces two or three buffers on the macro inputs and scan paths.
+unset_dont_use $hold_cells
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement

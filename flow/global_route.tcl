@@ -7,6 +7,7 @@ read_sdc constraints/func.sdc
 source $kit/flow/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1

@@ -5,10 +5,12 @@ foreach lef $kit_lefs {
 }
 read_def $::env(DEF)
 
-# Supply wires would hide the cells.
+# Wires would hide the cells.
 save_image -resolution $::env(RESOLUTION) \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
     -display_option {Instances/Physical/* false} \
     -display_option {{Misc/Scale bar} true} \
     $::env(IMAGE)

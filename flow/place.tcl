@@ -22,7 +22,17 @@ buffer_ports
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
-repair_design
+
+# ELECTRICAL REPAIR
+# res_ready and the issue unit's advance each reach several hundred enables. The fanout
+# limit is set here, not in the constraints, so sign-off does not hold the buffer trees
+# that it builds to it.
+set_max_fanout $max_fanout [current_design]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# TIMING REPAIR
+# Clocks are still ideal, so the repair aims at setup; hold is repaired behind the tree.
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose
 write_stage 3_place
@@ -30,3 +40,4 @@ write_stage 3_place
 # REPORTS
 source flow/reports.tcl
 report_stage 3_place
+report_worst_endpoints 3_place 20

@@ -18,7 +18,7 @@ proc centre_box {block} {
     list $west [$core yMin] $east [$core yMax]
 }
 
-# Reports of a placed stage in functional mode at the slow corner.
+# Reports of a placed stage in functional mode, setup at the slow corner and hold at both.
 proc report_stage {name {parasitics placement}} {
     global run
     set block [ord::get_db_block]
@@ -30,9 +30,10 @@ proc report_stage {name {parasitics placement}} {
     set report $run/$name.rpt
     report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $run/$name.max.rpt
     report_checks -path_delay min -group_path_count 3 -digits 1 > $run/$name.min.rpt
-    set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set wns [worst_slack -max -corner SS]
+    set tns [total_negative_slack -max -corner SS]
+    set hold_slow [worst_slack -min -corner SS]
+    set hold_fast [worst_slack -min -corner FF]
 
     # Utilization over the core, and density of the centre region.
     set core [$block getCoreArea]
@@ -63,7 +64,9 @@ proc report_stage {name {parasitics placement}} {
         [format "instances %d" [llength [$block getInsts]]] \
         [format "setup_wns_ps %.1f" $wns] \
         [format "setup_tns_ps %.1f" $tns] \
-        [format "hold_wns_ps %.1f" $hold] \
+        [format "hold_wns_ps %.1f" [expr {min($hold_slow, $hold_fast)}]] \
+        [format "hold_wns_SS_ps %.1f" $hold_slow] \
+        [format "hold_wns_FF_ps %.1f" $hold_fast] \
         [format "cell_area_um2 %.0f" [expr {$cells / $dbu / $dbu}]] \
         [format "utilization_pct %.1f" [expr {100 * ($cells + $macros) / $core_area}]] \
         [format "centre_density_pct %.1f" [expr {100 * $centre_cells / $centre_area}]] \
@@ -72,4 +75,22 @@ proc report_stage {name {parasitics placement}} {
     puts $file [join $lines \n]
     close $file
     puts [join $lines \n]
+}
+
+# The worst setup endpoints at the slow corner, one path each.
+proc report_worst_endpoints {name count} {
+    global run
+    set ends [find_timing_paths -path_delay max -corner SS -group_path_count $count \
+        -endpoint_path_count 1 -sort_by_slack]
+    set rows {}
+    foreach end $ends {
+        lappend rows [list [get_property $end slack] \
+            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+    set file [open $run/$name.paths.rpt w]
+    puts $file [format "%9s  %-60s  %s" slack_ps startpoint endpoint]
+    foreach row [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]] {
+        puts $file [format "%9.1f  %-60s  %s" {*}$row]
+    }
+    close $file
 }

@@ -6,9 +6,11 @@ set run $::env(RUN)
 
 # CELLS
 # DFFHQx4 has no scan twin, scan flops and clock gates are placed by scripts, and the
-# smallest cells are left out for pin access. SLVT is kept for timing repair after the tree.
+# smallest cells are left out for pin access. SLVT is kept for timing repair after the tree
+# and for the clock tree's buffers and gates.
 set dont_use_cells {*DFFHQx4* *DFFASRHQN* *DFFLQ* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 set slvt_cells {*_ASAP7_75t_SL}
+set slvt_share_max 0.35        ;# of all instances in the final netlist
 
 # FLOORPLAN
 set utilization 0.63           ;# cells, scan flops and macros over the core
@@ -39,6 +41,10 @@ set strap_width_banks 2.0      ;# M8 and M9 over the bank columns
 set place_density 0.70
 set signal_layers M2-M7        ;# M1 holds the cells' pins and rails
 set clock_layers M4-M7
+set max_fanout 24              ;# splits the stream-ready and advance nets into trees
+set slew_margin 15             ;# percent of each limit kept for the wires to come
+set cap_margin 15
+set place_setup_margin 10      ;# ps aimed past zero, for legalization and the tree
 
 # SCAN
 set scan_chains 16
@@ -46,11 +52,17 @@ set fabric_chain 15
 set sync_first_stages {*first_stage*}   ;# synchronizer wrappers' first flops
 
 # CLOCK TREE
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_max_skew 40
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_max_skew 15
 set clock_wire_layer M5
-set hold_margin 5
+set core_skew_limit 60         ;# ps, every core-clock register and SRAM clock pin
+set hold_margin 10             ;# ps at both corners
+set hold_cells {HB*xp67_ASAP7_75t_L}
+
+# ECO
+# Timing comes from extracted wires there, so a smaller hold margin serves.
+set eco_hold_margin 5
 
 # ROUTING
 # Each flavour needs its own fillers, since its implant must continue into the gaps.

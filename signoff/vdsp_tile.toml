@@ -30,6 +30,44 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = [
+    "bnd_data[83]", "bnd_data[84]", "bnd_data[85]", "bnd_data[86]", "bnd_data[87]", "bnd_data[88]", "bnd_data[89]", "bnd_data[90]",
+    "bnd_data[91]", "bnd_data[92]", "bnd_data[93]", "bnd_data[94]", "bnd_data[95]", "bnd_data[96]", "bnd_data[97]", "bnd_data[98]",
+    "bnd_data[99]", "bnd_data[100]", "bnd_data[101]", "bnd_data[102]", "bnd_data[103]", "bnd_data[104]", "bnd_data[105]", "bnd_data[106]",
+    "bnd_data[107]", "bnd_data[108]", "bnd_data[109]", "bnd_data[110]", "bnd_data[111]", "bnd_data[112]", "bnd_data[113]", "bnd_data[114]",
+    "bnd_data[115]", "bnd_data[116]", "bnd_data[117]", "bnd_data[118]", "bnd_data[119]", "bnd_data[120]", "bnd_data[121]", "bnd_data[122]",
+    "bnd_data[123]", "bnd_data[124]", "bnd_data[125]", "bnd_data[126]", "bnd_data[127]",
+]
+reason = "bundle bits 127:83 are reserved; the interface note has the tile ignore them"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]", "haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]"]
+reason = "the AHB slave takes bursts as single beats, ignores hprot, tells NONSEQ and SEQ apart by htrans[1] alone and decodes haddr[11:0]"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.cfg_request", "u_config.cfg_acknowledge", "reset_flag"]
+modes = ["func"]
+reason = "request and acknowledge of the configuration handshake and the core-reset flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.cfg_rdata"]
+to = ["u_ahb_slave.hrdata"]
+modes = ["func"]
+reason = "read data is held from before the acknowledge rises until the request falls, and the fabric side takes it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.cfg_index", "u_ahb_slave.cfg_wdata", "u_ahb_slave.cfg_write"]
+modes = ["func"]
+reason = "address, data and direction are held from before the request rises until the acknowledge is seen, and the core applies them only after the synchronized request"
+
 [power]
 # Written by flow/power_sources.tcl from the floorplan; run make power_sources to renew.
 sources.VDD = [

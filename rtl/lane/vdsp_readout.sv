@@ -26,7 +26,7 @@ module vdsp_readout
   output logic [2:0]       ro_row
 );
 
-  logic         valid [5];             // stage k holds a readout
+  logic [4:0]   valid;                 // stage k holds a readout
   logic [6:0]   rounding [4];          // sat_en, round_en, shift
   logic [6:0]   rounding_imag [1:3];   // copies for the imaginary parts
   logic [6:0]   rounding1_real [2:7];  // copies for elements 2 to 7

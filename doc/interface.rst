@@ -9,6 +9,8 @@ slots, so every stall keeps them. This note gives everything that is seen at
 the ports and the AHB registers, and it is the reference for the testbench
 and the reference model.
 
+This note describes the RTL frozen at commit ``75e16a0``.
+
 ``LANES`` is 8 in the built tile. The RTL also builds with 4 lanes, in which
 each issue slot takes two core cycles, so every cycle count in slots doubles
 and every result is the same. Port latencies in cycles are given for 8 lanes.

@@ -149,7 +149,18 @@ Clocks and resets
 * Every gate is forced open while its domain's reset is asserted and while
   ``scan_en`` is high.
 * The core-clock skew limit of 60 ps covers every core-clock register and SRAM
-  clock pin. The SRAM clock pins hang on the register tree.
+  clock pin. Skew is the spread of the clock arrivals at one corner, measured
+  by ``flow/skew.tcl`` on the late and on the early arrivals. The window
+  between the latest late and the earliest early arrival also carries the 5%
+  derates of about 300 ps of insertion delay, which the timing checks count
+  already, and is printed beside it.
+* The macro clock pins stay on the tree below their bank's root gate. Taken
+  off and hung on the register tree, they left 915 ps slews and 20,700 hold
+  buffers in a trial.
+* The clock tree uses SLVT buffers and clock gates. An all-LVT tree gave
+  89 ps between the latest late and the earliest early arrival against 65 ps
+  with SLVT. This departs from the rule that only timing repair uses SLVT.
+  The SLVT share stays at 12% of instances.
 * Both resets are synchronous and active low, because ASAP7 has no scan flop
   with an asynchronous reset.
 
@@ -163,6 +174,26 @@ derived from the estimates:
 * Macros: 32 x 16.72 x 42 um = 22,470 um2.
 * At the required starting utilization of 63%, the core is about 58,000 um2,
   or 275 x 211 um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``75e16a0``. The outline follows from its
+netlist, at the required 63% starting utilization and 1.3:1:
+
+* Standard cells of the synthesized netlist, with every flip-flop counted at
+  its scan twin's area: 13,601 um2.
+* Macros: 22,472 um2.
+* Core area: (13,601 + 22,472) / 0.63 = 57,259 um2, so 272.8 x 209.9 um at
+  1.3:1.
+* Snapped to the site width (0.054 um) and to whole groups of eight rows
+  (2.16 um): core 272.808 x 209.520 um, 57,159 um2.
+* A 2.16 um margin on each side gives the die: 277.128 x 213.840 um, or
+  59,261 um2. This is the goal on ``die_area_um2`` for the locked limits.
+
+The macros sit one a row with a pitch of 44.16 um, which leaves a 2.16 um
+routing gap between stacked macros. The first routed run without the gap had
+5,343 violations, nearly all on M6 over the vector banks.
 
 The tile is bit-sliced in four rows. Row s holds slice s of all eight banks,
 lanes 2s and 2s+1, bits 64s+63 to 64s of the register file and crossbar, and
@@ -182,7 +213,11 @@ broadcast element and the reduction tree cross rows.
   edge, each at the height of its row. Bundle, AHB, clock, reset and scan pins
   are on the north edge.
 * Soft blockages keep the pin channels free of unrelated logic, and a tap is
-  placed in every channel row segment.
+  placed in every channel row segment. Hold repair still places its delay
+  cells there, 130 to 260 a channel.
+* The centre is a named box for the density report and the floorplan check,
+  not a fence. As a fence it shut out repair buffers, and a trial placed at
+  -527 ps against -34 ps without it.
 * Signals use M1 to M7. M8 and M9 carry only power.
 
 Power

@@ -1,0 +1,75 @@
+Runs
+====
+
+One row a run that decided something. Slack is at the slow corner in
+``func`` (setup) and the worst over every mode and corner (hold). Flow rows
+give the flow's own timing; sign-off rows give the sign-off command's
+figures on extracted parasitics. Overflow is global-routing overflow, DRC the
+router's violation count, and area the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - trial synthesis, 8 and 4 lanes
+     - ``ae92e0a``
+     - synthesis
+     - 10 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 34,294 cells and macros
+     - ``trial_synthesis.rst``
+   * - flow 1, placed without repair
+     - ``ae92e0a``
+     - GDS
+     - -381.9 placed, +17.9 routed
+     - -64,777 placed, 0 routed
+     - +4.7 (SS only)
+     - 0
+     - 0
+     - 59,261
+     - ``flow1_full1.rst``
+   * - sign-off full1
+     - ``ae92e0a``
+     - whole sign-off
+     - +24.4
+     - 0
+     - -24.0 (FF)
+     - 0
+     - 0
+     - 59,261
+     - ``flow1_full1.rst``
+   * - flow 2, repair at placement and both corners
+     - ``c4f7d67``
+     - GDS
+     - -11.3 placed, +23.7 routed
+     - -287 placed, 0 routed
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 59,261
+     - ``flow2_full2.rst``
+   * - sign-off full2
+     - ``c4f7d67``
+     - whole sign-off
+     - +25.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 59,261
+     - ``flow2_full2.rst``
+
+``signoff.csv`` holds the main figures of the last whole run, written by the
+sign-off command with ``--record``.

@@ -1,0 +1,23 @@
+name,figure,value
+vdsp_tile,bench_cycles,633
+vdsp_tile,bench_idle_end_ns,1409
+vdsp_tile,bench_idle_start_ns,934
+vdsp_tile,bench_lanes,8
+vdsp_tile,bench_load_end_ns,805
+vdsp_tile,bench_load_start_ns,326
+vdsp_tile,bench_mvp_cycles,8
+vdsp_tile,bench_vload_latency,4
+vdsp_tile,cell_area_um2,16189.4
+vdsp_tile,core_area_um2,57158.7
+vdsp_tile,die_area_um2,59261.1
+vdsp_tile,excepted_endpoints,3012
+vdsp_tile,exceptions,10
+vdsp_tile,hold_slack_ns,0.005079
+vdsp_tile,lane_mac_cycles_ratio,1
+vdsp_tile,max_delays_ns,10.952
+vdsp_tile,period_ns,0.952
+vdsp_tile,power_mw,111.734
+vdsp_tile,setup_slack_ns,0.025901
+vdsp_tile,synth_cells,76677
+vdsp_tile,timed_endpoints,78276
+vdsp_tile,wire_length_um,1.11189e+06

@@ -190,6 +190,28 @@ xcheck: $(RUN)/0_synth.v
 bench-lanes4:
 	LANES=4 tests/run_bench.sh sim
 
+# IDLE POWER
+# Standard-cell power in the idle window over that in the full-load window, each from
+# the sign-off power check on the final layout.
+.PHONY: idle-power
+idle-power:
+	$(SIGNOFF) run signoff/$(TOP).toml --only power -D window=load -j 4 --out build/signoff/power_load
+	$(SIGNOFF) run signoff/$(TOP).toml --only power -D window=idle -j 4 --out build/signoff/power_idle
+	python3 tests/power/idle_ratio.py --load build/signoff/power_load/report.json --idle build/signoff/power_idle/report.json
+
+# SIGN-OFF
+# Every stage from the checked-out files, the whole sign-off run, then the project's own
+# checks.
+.PHONY: signoff
+signoff: final
+	signoff/run_all.sh
+
+# CONTINUOUS INTEGRATION
+# Every step of a landing's check, with one summary line at the end.
+.PHONY: ci
+ci:
+	bash .ci/checks.sh
+
 clean:
 	rm -rf $(RUN)
 

@@ -1,5 +1,9 @@
-include = "signoff/vdsp_tile.limits.toml"
+include = ["signoff/vdsp_tile.limits.toml", "signoff/window_$window.toml"]
 design = "design.json"
+
+# The power window: load (default) or idle, as -D window=idle.
+[vars]
+window = "load"
 
 [files]
 synth = "build/flow/0_synth.v"

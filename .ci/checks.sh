@@ -1,0 +1,54 @@
+#!/bin/bash
+# Runs every CI step, keeps going after a failure, and ends with one summary line.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL  $name ($((SECONDS - start)) s)"
+        tail -25 "$log" | sed 's/^/      /'
+    fi
+}
+
+signoff_step() {
+    local log=$1
+    shift
+    signoff run signoff/vdsp_tile.toml "$@" | tee "$log.out"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && grep -q "^SIGNOFF \(PASS\|PARTIAL\|OPEN\)" "$log.out"
+}
+
+# MODEL AND CASES
+step model_tests python3 -m unittest discover model
+step cases_current python3 model/make_cases.py --check
+
+# FUNCTION
+step signoff_function signoff_step build/ci/function --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function
+
+# FLOW AT FULL SIZE
+step flow make final
+step floorplan_check make check
+step flow_check make flow-check
+step skew make skew
+step slvt_share make slvt
+step scan_shift make scan-sim
+step xcheck make xcheck
+step signoff_early signoff_step build/ci/early --early build/flow/3_place.def -j 4 --out build/signoff/ci_early
+step equivalence make equiv
+
+echo "ci: failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

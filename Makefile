@@ -190,6 +190,34 @@ xcheck: $(RUN)/0_synth.v
 bench-lanes4:
 	LANES=4 tests/run_bench.sh sim
 
+# HAND-OFF VIEWS
+# GDS, abstract, netlist, constraints, and a timing model and SPEF for each corner. Each
+# corner runs in a session of its own, since with several corners loaded the fast model
+# takes the slow clock-to-output. The models come from a copy of the functional SDC
+# without set_driving_cell, because the model would count the driver into every arc.
+HANDOFF = build/handoff
+HANDOFF_CORNERS = SS TT FF
+
+.PHONY: handoff
+handoff: THREADS = 4
+handoff: $(RUN)/7_final.odb $(CONSTRAINTS) flow/handoff.tcl flow/check_handoff.py
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/work
+	sed '/^ *set_driving_cell/d' constraints/func.sdc >$(HANDOFF)/work/func.sdc
+	! grep -n driving_cell $(HANDOFF)/work/func.sdc
+	cp $(RUN)/7_final.gds $(HANDOFF)/$(TOP).gds
+	cp $(RUN)/7_final.v $(HANDOFF)/$(TOP).v
+	cp $(CONSTRAINTS) $(HANDOFF)/
+	@abstract=$(HANDOFF)/$(TOP).lef; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    log=$(HANDOFF)/work/$$corner.log; \
+	    CORNER=$$corner SDC=$(HANDOFF)/work/func.sdc OUT=$(HANDOFF) ABSTRACT=$$abstract \
+	        $(PNR) flow/handoff.tcl >$$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep '^worst slack' $$log | sed "s/^/$$corner: /"; \
+	    abstract=; \
+	done
+	python3 flow/check_handoff.py --dir $(HANDOFF) --top $(TOP) --corners $(HANDOFF_CORNERS)
+
 # IDLE POWER
 # Standard-cell power in the idle window over that in the full-load window, each from
 # the sign-off power check on the final layout.

@@ -23,9 +23,12 @@ Pins and layers
      - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, the bundle port, the
        AHB-Lite slave and the scan ports
 
-Signals use M1 to M7, and every pin is on M4 to M7. M8 and M9 carry only
-power. The supply pins are the VDD and VSS straps on M9, which the array's
-bumps feed every 50 um in each direction.
+Signals use M1 to M7. The signal pins on the west and east edges are on M4
+and M6, even bits on M4 and odd bits on M6, with the valid and ready pins on
+M4. Those on the north edge alternate between M5 and M7, and ``clk``,
+``hclk`` and ``rst_n`` are on M5. M8 and M9 carry only power. The supply
+pins are the VDD and VSS straps on M9, which the array's bumps feed every
+50 um in each direction.
 
 Timing budgets
 --------------
@@ -68,9 +71,37 @@ chain 15 on ``hclk``. ``scan_en`` must be held low in functional operation.
 Hand-off views
 --------------
 
-``make final`` writes the GDS (``build/flow/7_final.gds``), the DEF and the
-scan-inserted netlist (``build/flow/7_final.v``) of the routed tile. The
-constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``. The
-release set-up script, ``flow/release/setup_kit.sh``, builds the run-time
-kit views without the withdrawn 256x256 memory. The LEF abstract, the timing
-model and the SPEF are not yet written by the make flow.
+``make handoff`` writes the views of the routed tile to ``build/handoff``
+and checks them, starting from the routed database of ``make final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``vdsp_tile.gds``
+     - layout, a copy of ``build/flow/7_final.gds``
+   * - ``vdsp_tile.lef``
+     - abstract, with every layer from M1 to M9 blocked over the whole tile
+   * - ``vdsp_tile.v``
+     - scan-inserted netlist, a copy of ``build/flow/7_final.v``
+   * - ``vdsp_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of each corner, in ps and fF
+   * - ``vdsp_tile_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - extracted parasitics of each corner
+   * - ``func.sdc``, ``shift.sdc``
+     - constraints of the two modes
+
+Each timing model is written in a session with only its own corner loaded,
+because with several corners the fast model would take the slow corner's
+clock-to-output delays. The models are written from a copy of ``func.sdc``
+without the ``set_driving_cell`` line, so that the driver of the clock port
+is not counted into every arc. The array must therefore time the ports with
+its own drivers. The kit has one set of extraction rules, so the three SPEF
+files hold the same parasitics. The constraints source the sign-off
+command's ``sdc.tcl`` for the mean clock arrival, which the array's
+environment must provide.
+
+The target fails if a view is missing or empty, or if a port of the netlist
+has no pin in the abstract or in a timing model. It prints the pin layers
+found in the abstract for each edge.

@@ -34,7 +34,25 @@ bound and larger buffers.
      - 16,189
 
 The placed worst paths still start at ``res_ready``, within 12 ps of the
-period. The tree uses SLVT buffers and clock gates, because an LVT tree gave
+period (``build/flow/3_place.paths.rpt``, slow corner, ``func``):
+
+.. code-block:: text
+
+    slack_ps  startpoint                                                    endpoint
+       -11.3  res_ready                                                     u_result_buffer.head_word[121]$_DFFE_PP_/D
+       -11.2  res_ready                                                     u_result_buffer.head_word[183]$_DFFE_PP_/D
+        -9.3  res_ready                                                     u_result_buffer.head_word[53]$_DFFE_PP_/D
+        -9.2  res_ready                                                     u_result_buffer.head_word[179]$_DFFE_PP_/D
+        -8.8  res_ready                                                     u_result_buffer.head_word[31]$_DFFE_PP_/D
+        -8.0  res_ready                                                     u_result_buffer.head_word[13]$_DFFE_PP_/D
+        -8.0  res_ready                                                     u_result_buffer.head_word[59]$_DFFE_PP_/D
+        -7.1  res_ready                                                     u_result_buffer.head_word[66]$_DFFE_PP_/D
+        -6.8  res_ready                                                     u_result_buffer.head_word[90]$_DFFE_PP_/D
+        -6.2  res_ready                                                     u_result_buffer.head_word[213]$_DFFE_PP_/D
+        -6.0  res_ready                                                     u_result_buffer.head_word[51]$_DFFE_PP_/D
+        -5.6  u_lanes.g_enable_stage[3].u_lane_enable.q[5]$_DFF_P_/QN       u_lanes.u_readout.g_pair[2].u_wide1.q[80]$_DFF_P_/D
+
+The tree uses SLVT buffers and clock gates, because an LVT tree gave
 about 89 ps between the latest late and the earliest early arrival.
 
 Sign-off run full2 passed 27 checks, hold included (+5.1 ps), and failed

@@ -157,6 +157,9 @@ Clocks and resets
 * The macro clock pins stay on the tree below their bank's root gate. Taken
   off and hung on the register tree, they left 915 ps slews and 20,700 hold
   buffers in a trial.
+* The root gates are placed at the core centre, but the tree builder still
+  buffers the trunk ahead of them, so they are not all at the end of one
+  trunk as drawn here. The skew figures above include this.
 * The clock tree uses SLVT buffers and clock gates. An all-LVT tree gave
   89 ps between the latest late and the earliest early arrival against 65 ps
   with SLVT. This departs from the rule that only timing repair uses SLVT.

@@ -71,5 +71,16 @@ router's violation count, and area the die.
      - 59,261
      - ``flow2_full2.rst``
 
+   * - sign-off full3
+     - ``75e16a0`` (RTL, layout), ``d9ee6e2`` (configuration)
+     - whole sign-off, SIGNOFF PASS
+     - +25.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 59,261
+     - ``full3.rst``
+
 ``signoff.csv`` holds the main figures of the last whole run, written by the
 sign-off command with ``--record``.

@@ -16,7 +16,7 @@ vdsp_tile,hold_slack_ns,0.005079
 vdsp_tile,lane_mac_cycles_ratio,1
 vdsp_tile,max_delays_ns,10.952
 vdsp_tile,period_ns,0.952
-vdsp_tile,power_mw,111.734
+vdsp_tile,power_mw,139.914
 vdsp_tile,setup_slack_ns,0.025901
 vdsp_tile,synth_cells,76677
 vdsp_tile,timed_endpoints,78276

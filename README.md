@@ -16,7 +16,9 @@ release.
 **Status: SIGNOFF PASS.** The whole sign-off run `full3` passed every check
 (28 passed, the rest not applicable), on the RTL frozen at commit `75e16a0`
 and the configuration of commit `d9ee6e2`, and the project's own checks
-passed on the same layout. Nothing stands in `signoff/pending`. The runs are
+passed on the same layout. `signoff/pending` holds no failing check, only
+one row of the project's own: the locked planned size of 160,000 cells is
+twice the requirements' figure of about 80,000. The runs are
 recorded in [runs/](runs/README.rst).
 
 ## Targets

@@ -82,5 +82,16 @@ router's violation count, and area the die.
      - 59,261
      - ``full3.rst``
 
+   * - ``make signoff``, clean checkout
+     - ``ecdef7c``
+     - every stage, whole sign-off and own checks, SIGNOFF PASS
+     - +25.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 59,261
+     - ``make_signoff.rst``
+
 ``signoff.csv`` holds the main figures of the last whole run, written by the
 sign-off command with ``--record``.

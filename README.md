@@ -13,13 +13,15 @@ release.
 
 ![Placed tile: vector banks west, matrix banks east, lanes in the centre](doc/layout.png)
 
-**Status: SIGNOFF PASS.** The whole sign-off run `full3` passed every check
-(28 passed, the rest not applicable), on the RTL frozen at commit `75e16a0`
-and the configuration of commit `d9ee6e2`, and the project's own checks
-passed on the same layout. `signoff/pending` holds no failing check, only
-one row of the project's own: the locked planned size of 160,000 cells is
-twice the requirements' figure of about 80,000. The runs are
-recorded in [runs/](runs/README.rst).
+**Status: signed off.** `make signoff` on a clean checkout of commit
+`ecdef7c` rebuilt the layout and gave SIGNOFF PASS (29 checks passed, the
+rest not applicable, the figures within 2% of `runs/signoff.csv`), and every
+one of the project's own checks passed: skew, SLVT share, scan shift, the
+four-state start and the idle power ratio. The RTL is frozen at commit
+`75e16a0`. `signoff/pending` holds no failing check, only one row of the
+project's own: the locked planned size of 160,000 cells is twice the
+requirements' figure of about 80,000. The runs are recorded in
+[runs/](runs/README.rst).
 
 ## Targets
 
@@ -62,8 +64,6 @@ What is open or weaker than it looks:
 * The timing models of `make handoff` leave out the clock exceptions of the
   crossing (the timer warns LPN-0006), and the three SPEF files are equal,
   because the kit has one set of extraction rules.
-* `make signoff` from a clean checkout is the sign-off command; the figures
-  above come from its parts run one by one on the same layout.
 
 ## Using the repository
 

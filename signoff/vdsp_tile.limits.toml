@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 160000
+cells = 80000
 
 [limits]
 ir_drop_pct = 3
@@ -78,3 +78,7 @@ max = 1.0
 [[goal]]
 figure = "bench_vload_latency"
 max = 4
+
+[[goal]]
+figure = "die_area_um2"
+max = 59262

@@ -18,9 +18,8 @@ release.
 rest not applicable, the figures within 2% of `runs/signoff.csv`), and every
 one of the project's own checks passed: skew, SLVT share, scan shift, the
 four-state start and the idle power ratio. The RTL is frozen at commit
-`75e16a0`. `signoff/pending` holds no failing check, only one row of the
-project's own: the locked planned size of 160,000 cells is twice the
-requirements' figure of about 80,000. The runs are recorded in
+`75e16a0`. The locked limits now plan 80,000 cells and bound the die at
+59,262 um2; `signoff/pending` is gone, since no row is open. The runs are recorded in
 [runs/](runs/README.rst).
 
 ## Targets
@@ -39,7 +38,7 @@ requirements' figure of about 80,000. The runs are recorded in
 | Starting utilization | 63% | 63% at the floorplan, 68.2% placed after repair and the tree | full3 |
 | Outline | about 1.3:1, wider than tall | 277.128 x 213.840 um die (1.30:1) | full3 |
 | Router and DRC violations | 0 | 0 and 0 (stock markers of the kit's deck not judged) | full3 |
-| Cells | about 80,000; 160,000 planned in the limits | 76,677 after synthesis, 108,789 placed | full3 |
+| Cells | about 80,000 planned, 120,000 at most | 76,677 after synthesis, 108,789 placed | full3 |
 | Coverage, lines and branches | 90% | 100% and 97.9% | full3 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | full3 |
 
@@ -108,5 +107,5 @@ run-time views, without the withdrawn 256x256 memory, under `build/kit`.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | one script per flow stage, and the flow's own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration and locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |

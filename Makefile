@@ -130,7 +130,8 @@ doc/layout.png: flow/picture.tcl flow/scale_picture.py $(RUN)/7_final.odb
 	cp $(RUN)/layout.small.png $@
 
 # CHECKS
-check: $(RUN)/3_place.odb
+check: $(RUN)/1_floorplan.odb $(RUN)/3_place.odb
+	$(OPENROAD) flow/check_outline.tcl
 	$(OPENROAD) flow/check_floorplan.tcl
 
 # Core-clock arrival at every register and SRAM clock pin, each mode at each corner.

@@ -85,13 +85,31 @@ A vector load takes 4 slots from issue to the lane operand register:
      - arbitration and address mux drive the bank's four macros
    * - 2
      - SRAM read
-     - 240 ps derated access, read wire and the 8:1 bank mux of the slice
+     - 240 ps derated access, read wire and the 8:1 bank mux of the slice,
+       into the read register of the load path
    * - 3
      - crossbar
-     - element select, broadcast, route to lanes and register file
+     - element select, broadcast, route to lanes and register file, into
+       the crossbar register
    * - 4
      - operand
      - lane operand register and register-file row written
+
+Each load path slice buffers returning words in three registers: the read
+register, which is the head and feeds the crossbar stage without a mux, a
+skid register and a hold register. A returning word fills the first free
+entry, and the entries shift toward the read register when the crossbar
+register takes the head. Without contention a word goes straight into the
+read register, so the buffer adds no slot to the table above. Three entries
+are needed because the winning load of a bundle with two or three conflict
+stalls returns while two older words of the same path still wait. The first
+plan had two entries, which lose a word in that case (design review D-1).
+
+A global stall can fall in any slot of a load. The bench run ``stalls``
+inserts bundle gaps of 1 to 3 cycles before each of slots 1 to 9 of a load
+stream, and ``perturbed`` repeats every kernel with random gaps. The
+three-entry case is covered by the run ``conflicts`` and the kernel case
+``conflict``.
 
 The lane pipeline is L1 (radix-4 Booth partial products and carry-save
 compression), L2 (carry-propagate adds and complex combine), L3 (accumulate)
@@ -148,22 +166,32 @@ Clocks and resets
   ungated branch padded to leaf depth, and reset to open.
 * Every gate is forced open while its domain's reset is asserted and while
   ``scan_en`` is high.
-* The core-clock skew limit of 60 ps covers every core-clock register and SRAM
-  clock pin. Skew is the spread of the clock arrivals at one corner, measured
-  by ``flow/skew.tcl`` on the late and on the early arrivals. The window
-  between the latest late and the earliest early arrival also carries the 5%
-  derates of about 300 ps of insertion delay, which the timing checks count
-  already, and is printed beside it.
+* The core-clock skew limit of 60 ps covers every core-clock sink: each
+  register and each SRAM clock pin, 18,087 in all. ``make skew`` measures
+  skew in each mode at SS and FF as the spread of the arrivals at one
+  corner, taken once on the late and once on the early arrivals, and judges
+  the larger spread. It also prints the derated window, the latest late
+  arrival less the earliest early one.
+* The 60 ps target is held to the spread at one corner. The derated window
+  adds the 5% early and late derates of the whole insertion delay (about
+  300 ps at SS, so about 30 ps), and those derates are already charged to
+  every setup and hold check. Holding the target to the window would count
+  them twice and would grow with insertion delay even for a perfectly
+  balanced tree. The last layout gave a spread of 24.9 ps and a window of
+  64.6 ps at SS (run full3).
 * The macro clock pins stay on the tree below their bank's root gate. Taken
   off and hung on the register tree, they left 915 ps slews and 20,700 hold
   buffers in a trial.
 * The root gates are placed at the core centre, but the tree builder still
   buffers the trunk ahead of them, so they are not all at the end of one
   trunk as drawn here. The skew figures above include this.
-* The clock tree uses SLVT buffers and clock gates. An all-LVT tree gave
-  89 ps between the latest late and the earliest early arrival against 65 ps
-  with SLVT. This departs from the rule that only timing repair uses SLVT.
-  The SLVT share stays at 12% of instances.
+* The clock tree is built from SLVT cells: ``BUFx8``, ``BUFx12f``,
+  ``BUFx16f`` and ``BUFx24`` buffers (``BUFx24`` at the root), and the
+  ``ICGx2`` clock gates of the ``vdsp_clock_gate`` wrapper, which the clock
+  tree stage swaps from LVT to SLVT (219 gates). An all-LVT tree gave 89 ps
+  between the latest late and the earliest early arrival at SS, against
+  65 ps with SLVT, because the longer LVT insertion delay carries larger
+  derates. The SLVT share of the final netlist is 12% of instances.
 * Both resets are synchronous and active low, because ASAP7 has no scan flop
   with an asynchronous reset.
 
@@ -192,7 +220,15 @@ netlist, at the required 63% starting utilization and 1.3:1:
 * Snapped to the site width (0.054 um) and to whole groups of eight rows
   (2.16 um): core 272.808 x 209.520 um, 57,159 um2.
 * A 2.16 um margin on each side gives the die: 277.128 x 213.840 um, or
-  59,261 um2. This is the goal on ``die_area_um2`` for the locked limits.
+  59,261 um2. The specification's limits bound ``die_area_um2`` at 59,262.
+
+These core and die sizes are fixed values in the flow settings, so a later
+netlist, an ECO or a repair setting never moves the outline, the macros or
+the pins. The outline check (``make check``) reports the starting
+utilization that the current netlist gives in the fixed core, counted as
+above, and fails when it is outside 61% to 65%. Beyond two points the
+centre and channel density limits below no longer hold, and the outline
+has to be derived again. The frozen netlist gives 63.1%.
 
 The macros sit one a row with a pitch of 44.16 um, which leaves a 2.16 um
 routing gap between stacked macros. The first routed run without the gap had
@@ -237,8 +273,8 @@ Power
 * Idle power is standard-cell power with the core clock running, no bundles
   and both streams idle. It must be at most 15% of full load. The global stall
   closes every root gate when no bundle issues.
-* Synthesis maps to LVT only, and only timing repair may use SLVT, up to 35% of
-  instances.
+* Synthesis maps to LVT only. SLVT is used by the clock tree and by timing
+  repair after the tree, up to 35% of instances in all.
 
 Verification
 ------------

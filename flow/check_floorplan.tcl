@@ -31,8 +31,8 @@ check {$scan_chains == 16 && $fabric_chain == 15} "scan settings give $scan_chai
 
 # OUTLINE AND UTILIZATION
 set core [$block getCoreArea]
-set core_width [um [$core dx]]
-set core_height [um [$core dy]]
+check {abs([um [$core dx]] - $core_width) < 0.001 && abs([um [$core dy]] - $core_height) < 0.001} \
+    [format "core is %.3f x %.3f um, fixed at %.3f x %.3f" [um [$core dx]] [um [$core dy]] $core_width $core_height]
 set ratio [expr {$core_width / $core_height}]
 check {abs($ratio - $aspect) < 0.05} [format "core is %.1f x %.1f um, ratio %.3f" $core_width $core_height $ratio]
 set cell_area 0.0

@@ -7,8 +7,9 @@ link_design $top
 read_sdc constraints/func.sdc
 source $kit/flow/setRC.tcl
 
-# CORE SIZE
-# The outline follows the synthesized area with every flop taken as its scan twin.
+# STARTING UTILIZATION
+# Cells of this netlist with every flop taken as its scan twin, and the macros, in the
+# core fixed at RTL freeze.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -26,21 +27,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area * $aspect)}]
-set core_height [expr {$core_area / $core_width}]
-
-# The four macro rows and the north strip set the least height.
-set macro_rows_height [expr {4 * $macro_pitch_y}]
-if {$core_height < $macro_rows_height + $north_strip_min} {
-    set core_height [expr {$macro_rows_height + $north_strip_min}]
-    set core_width [expr {$core_area / $core_height}]
-}
-set site_width 0.054
-set row_height 0.27
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / (8 * $row_height)) * 8 * $row_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, starting utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * $start_utilization}]]
 
 set core_lx $core_margin
 set core_ly $core_margin

@@ -13,9 +13,14 @@ set slvt_cells {*_ASAP7_75t_SL}
 set slvt_share_max 0.35        ;# of all instances in the final netlist
 
 # FLOORPLAN
-set utilization 0.63           ;# cells, scan flops and macros over the core
-set aspect 1.3                 ;# width over height
+# The outline was fixed at RTL freeze from that netlist at 63% and 1.3:1. A later netlist
+# keeps it, and the floorplan check reports the starting utilization that it gives.
+set core_width 272.808
+set core_height 209.520
 set core_margin 2.16           ;# die edge to core, a multiple of rows and M4 tracks
+set utilization 0.63           ;# cells, scan flops and macros over the core
+set utilization_tolerance 0.02 ;# a later netlist in the fixed core
+set aspect 1.3                 ;# width over height
 set macro_master fakeram_256x64
 set macro_pitch_y 44.16        ;# one macro a row, with a 2.16 um routing gap between macros
 set pin_channel 10.0           ;# between the pin edges of a column pair

@@ -68,7 +68,7 @@ for corner in $CORNERS; do echo "$KIT/lib/$MACRO.lib" >>"$KIT/lists/lib_$corner.
 
 # FLOW VIEWS
 cp "$PLATFORM/setRC.tcl" "$PLATFORM/rcx_patterns.rules" "$PLATFORM/openRoad/make_tracks.tcl" "$KIT/flow/"
-cp "$PLATFORM/KLayout/asap7.lyt" "$PLATFORM/KLayout/asap7.lyp" "$KIT/flow/" 2>/dev/null || true
+cp "$PLATFORM/KLayout/asap7.lyt" "$PLATFORM/KLayout/asap7.lyp" "$KIT/flow/"
 
 # WITHDRAWN SHAPE
 rm -f "$KIT"/lef/$WITHDRAWN.* "$KIT"/lib/$WITHDRAWN.* "$KIT"/verilog/$WITHDRAWN.*

@@ -1,41 +1,137 @@
-Integration notes
-=================
+Gilthead-VDSP tile integration notes
+====================================
 
-The tile is one flat hard block, ``vdsp_tile``, of 277.128 x 213.840 um.
-It is placed 24 times in the baseband array. Its behaviour at the ports is
-given in the interface note (*Gilthead-VDSP tile interface*), and its
-structure in the plan (*Gilthead-VDSP tile plan*).
+The Gilthead-VDSP tile is an 8-lane complex vector DSP for channel estimation
+and equalization, placed 24 times in the baseband array of a massive-MIMO
+base-station chip and fed decoded bundles by the adjacent sequencer. It is one
+flat hard block, ``vdsp_tile``, of 277.128 x 213.840 um on ASAP7, closed at
+1.05 GHz with 32 ``fakeram_256x64`` macros of the new memory release.
 
-Pins and layers
----------------
+Its behaviour at the ports is specified in the interface note
+(*Gilthead-VDSP tile interface*) and its structure in the plan
+(*Gilthead-VDSP tile plan*).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed tile to ``build/handoff``,
+starting from the routed database of ``make final``, and checks them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-   * - west
-     - ``smp_valid``, ``smp_ready``, ``smp_data``, each bit at the height of
-       its row (slice s carries bits 64s+63 to 64s)
-   * - east
-     - ``res_valid``, ``res_ready``, ``res_data``, likewise by row
-   * - north
-     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, the bundle port, the
-       AHB-Lite slave and the scan ports
+   * - File
+     - Contents
+   * - ``vdsp_tile.gds``
+     - layout of the routed tile
+   * - ``vdsp_tile.lef``
+     - abstract, with the signal pins on the edges, the supply straps on M9
+       and M1 to M9 obstructed over the whole tile
+   * - ``vdsp_tile_SS.lib``, ``vdsp_tile_TT.lib``, ``vdsp_tile_FF.lib``
+     - timing model of each corner, in ps and fF
+   * - ``vdsp_tile.spef``
+     - parasitics of the routed tile
+   * - ``vdsp_tile.v``
+     - scan-inserted netlist of the routed tile
+   * - ``func.sdc``, ``shift.sdc``
+     - stand-alone constraints of the functional and scan-shift modes
+   * - ``flow/release/setup_kit.sh``
+     - release set-up script that builds the kit views the tile was closed
+       with
 
-Signals use M1 to M7. The signal pins on the west and east edges are on M4
-and M6, even bits on M4 and odd bits on M6, with the valid and ready pins on
-M4. Those on the north edge alternate between M5 and M7, and ``clk``,
-``hclk`` and ``rst_n`` are on M5. M8 and M9 carry only power. The supply
-pins are the VDD and VSS straps on M9, which the array's bumps feed every
-50 um in each direction.
+Each timing model is written with only its own corner's Liberty loaded and
+from the functional constraints without their driving cell, so the array
+times the ports with its own drivers. The models leave out the bounded
+crossing between the two clocks, which lies wholly inside the tile. The kit
+has one set of extraction rules, so one SPEF serves SS, TT and FF.
+
+The release set-up script takes the ASAP7 platform of ``$FLOW_HOME`` and
+writes the run-time views to ``build/kit``, or to the folder given as its
+argument:
+
+* technology LEF, and the cell LEF, GDS and Verilog models of the L and SL
+  flavours (the models are the R flavour's, renamed),
+* cell Liberty of the SS, TT and FF corners,
+* every memory shape of the release with its LEF, Liberty and model,
+* the extraction rules, RC settings, routing tracks and KLayout layer files.
+
+It removes the withdrawn ``fakeram7_256x256`` from the LEF, Liberty, Verilog
+and the list of shapes, and stops with an error if any file of the views
+still names it. It leaves the other 13 shapes of the release in the views,
+but only ``fakeram_256x64`` goes onto the LEF and Liberty lists that the
+flow reads. Its single typical Liberty is listed for all three corners. The
+R flavour is not carried over, and no memory shape has GDS.
+
+The kit's simulation model of ``fakeram_256x64``, which the script also
+copies, ORs each write into the old word. A simulation of the netlist must
+use the project's model, ``tests/models/fakeram_256x64.sv``, instead.
+
+Pins
+----
+
+Positions are measured along each edge from the tile's south-west corner,
+as y on the west and east edges and x on the north edge, for the tile placed
+without rotation or mirroring. The south edge has no pins. Bits of one bus on
+one edge form a row where they are consecutive and evenly spaced, and the
+layer column tells which bits of the row use which layer.
+
+.. include:: pins.rst
+
+Every signal pin is a stub of minimum width on its edge, centred on a
+routing track of the kit (M4 and M5 every 0.048 um from 0.012 um, M6 and M7
+every 0.064 um from 0.016 um). With the same tracks in the array, the tile's
+origin must lie on a multiple of 0.192 um for the pins to stay on them.
+
+``flow/check_pin_access.py`` checks the abstract. A signal pin passes when
+one of its shapes touches its own edge (west for ``smp_*``, east for
+``res_*``, north for the rest), lies on a layer of that edge (M4 or M6 on the
+west and east, M5 or M7 on the north) whose direction crosses the edge,
+holds a square of the layer's minimum width at the boundary, and has no
+obstruction of its layer outside the boundary in front of it. Pins of one
+layer on one edge must also be at least one pitch apart. The obstruction
+over the pin shapes themselves is allowed, because a router enters the pin
+from outside the boundary. A pin that stops short of the boundary is buried
+and cannot be reached. The supply pins must be on M9, and no layer above M9
+may be obstructed.
+
+Routing and power over the tile
+-------------------------------
+
+The abstract obstructs M1 to M9 over the whole tile, so the array routes no
+wire across it on those layers. Signals reach the tile only at its pins on
+the west, north and east edges, from outside the boundary. Channels between
+tiles must carry every wire that passes a tile.
+
+M8 and M9 carry the tile's power, and its supply pins are the ``VDD`` and
+``VSS`` straps on M9 listed above. The array connects its bumps on the Pad
+layer through V9 straight down onto these straps. Nothing above M9 is
+obstructed, so the power grid can place those vias, but a signal router
+will not reach the straps through the M9 obstruction. The connection is
+therefore made by the power grid, not routed.
+
+GDS merge
+---------
+
+The tile's GDS holds the layout of every standard cell it uses and of its
+own via cells. The only cell without layout is ``fakeram_256x64``, which is
+referenced 32 times as an empty structure, because the kit has no layout for
+the macro. The top-level merge must supply it from the memory release.
+
+``flow/check_gds_cells.py`` lists every cell that the tile's GDS references
+and fails on a cell that is neither a kit standard cell, nor a via cell of
+the routed DEF or the technology LEF, nor the expected macro. It also fails
+on an empty or undefined cell other than the macro, and on a standard cell
+whose layout differs from the kit's. On the hand-off GDS it finds 209
+cells: 186 standard cells of the L and SL flavours, equal to the kit's, 22
+via cells and ``fakeram_256x64``.
 
 Timing budgets
 --------------
 
-The tile is closed with these budgets outside it, counted from the mean clock
-arrival at its port registers. Every port is driven by ``BUFx2_ASAP7_75t_L``
-and loads 5 fF.
+The tile is closed with these budgets outside it in the functional mode,
+counted from the mean clock arrival at its port registers. The minimum
+delays are 0, so an input may change at that arrival. Every port is driven
+by ``BUFx2_ASAP7_75t_L`` and loads 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -49,59 +145,163 @@ and loads 5 fF.
    * - ``bnd_*``
      - ``core_clk``
      - 380 ps
-   * - ``h*``
+   * - ``h*`` (``hresetn`` included)
      - ``fab_clk``
      - 1.25 ns
-   * - ``rst_n``, ``scan_*``
+   * - ``rst_n``, ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``core_clk``
-     - 430 ps in ``func``, 4 ns in ``shift``
+     - 430 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``fab_clk``
+     - 430 ps
 
-The clocks are asynchronous to each other. ``core_clk`` is 952 ps and
-``fab_clk`` 2.5 ns in ``func``, both 10 ns in ``shift``. The core clock's
-insertion delay is about 300 ps at SS.
+``core_clk`` (port ``clk``) has a period of 952 ps and ``fab_clk`` (port
+``hclk``) 2.5 ns in the functional mode. The two are asynchronous. In the
+shift mode both run at 10 ns, and every port has 4 ns of the period against
+its own clock.
 
-Resets and scan
----------------
+The insertion delay from each clock port to the registers behind it is
+given below for each corner. The array must balance its own clock tree
+against it.
 
-Both resets are synchronous and active low, with minimum lengths of 16 core
-cycles (``rst_n``) and 8 fabric cycles (``hresetn``). The 16 scan chains run
-from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 14 are on ``clk`` and
-chain 15 on ``hclk``. ``scan_en`` must be held low in functional operation.
+.. CLOCK INSERTION TABLE
+   Insertion delay of clk and hclk at SS, TT and FF, from
+   build/handoff/clock_insertion.
+.. END CLOCK INSERTION TABLE
 
-Hand-off views
---------------
+Resets
+------
 
-``make handoff`` writes the views of the routed tile to ``build/handoff``
-and checks them, starting from the routed database of ``make final``.
+Both resets are synchronous and active low, and each is timed as an input
+of its own clock, so the array drives each one from a synchronizer in that
+clock's domain. They may overlap in any order. The interface note
+(*Gilthead-VDSP tile interface*, Resets) gives the full behaviour.
 
 .. list-table::
    :header-rows: 1
 
-   * - File
-     - Contents
-   * - ``vdsp_tile.gds``
-     - layout, a copy of ``build/flow/7_final.gds``
-   * - ``vdsp_tile.lef``
-     - abstract, with every layer from M1 to M9 blocked over the whole tile
-   * - ``vdsp_tile.v``
-     - scan-inserted netlist, a copy of ``build/flow/7_final.v``
-   * - ``vdsp_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing model of each corner, in ps and fF
-   * - ``vdsp_tile_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - extracted parasitics of each corner
-   * - ``func.sdc``, ``shift.sdc``
-     - constraints of the two modes
+   * - Reset
+     - Minimum length
+     - Alone, it
+   * - ``rst_n``
+     - 16 cycles of ``clk``
+     - resets the core domain: pipeline, stream and bundle buffers, address
+       generators, scalar and mode registers, counters. Accumulators,
+       operand registers, register-file rows and bank contents keep their
+       values. ``smp_ready``, ``bnd_ready`` and ``res_valid`` are low from
+       the edge that first samples ``rst_n`` low until the second edge that
+       samples it high, and AHB accesses to core-domain registers get ERROR.
+   * - ``hresetn``
+     - 8 cycles of ``hclk``
+     - resets the AHB slave and the fabric half of the crossing, and leaves
+       the configuration unchanged. ``hreadyout`` stays high and transfers
+       are ignored, so the master must drive IDLE. A core-domain write that
+       was waiting when ``hresetn`` fell may or may not take effect, and it
+       gets no response.
 
-Each timing model is written in a session with only its own corner loaded,
-because with several corners the fast model would take the slow corner's
-clock-to-output delays. The models are written from a copy of ``func.sdc``
-without the ``set_driving_cell`` line, so that the driver of the clock port
-is not counted into every arc. The array must therefore time the ports with
-its own drivers. The kit has one set of extraction rules, so the three SPEF
-files hold the same parasitics. The constraints source the sign-off
-command's ``sdc.tcl`` for the mean clock arrival, which the array's
-environment must provide.
+Scan
+----
 
-The target fails if a view is missing or empty, or if a port of the netlist
-has no pin in the abstract or in a timing model. It prints the pin layers
-found in the abstract for each edge.
+The tile has 16 scan chains, stitched by placement. Chain c runs from
+``scan_in[c]`` to ``scan_out[c]``. Each scan flop drives the next one from
+its inverted output, so ``scan_out[c]`` shows ``scan_in[c]`` delayed by the
+chain's length and inverted when that length is odd. The order of the flops
+in each chain is in the netlist, from ``scan_in[c]`` along the SI pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0, 3, 6, 9, 12
+     - ``clk``
+     - 1,203
+     - inverted
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - ``clk``
+     - 1,204
+     - not inverted
+   * - 15
+     - ``hclk``
+     - 82
+     - not inverted
+
+``scan_en`` is used in this order:
+
+#. In functional operation ``scan_en`` is held low.
+#. To load a pattern, ``scan_en`` is raised, which also opens every clock
+   gate. Both clocks then shift at 100 MHz, 1,204 edges for a full load.
+#. For the capture, ``scan_en`` is lowered and the capture edges are
+   applied with the clock gates following their enables.
+#. ``scan_en`` is raised again to unload the result while the next pattern
+   is loaded.
+
+Both sets of constraints fix ``scan_en`` by case analysis, so its own path
+to the scan flops and clock gates is not timed in either mode. The test
+program should therefore change it only while both clocks are stopped. The
+scan-shift simulation (``tests/scan``) passes on the routed netlist with the
+chain lengths above.
+
+Power and IR drop
+-----------------
+
+Power is taken at TT from the sign-off command's power check on two windows
+of the testbench's sustained workload, which streams 64 back-to-back 8x8
+complex matrix-vector products and then idles with the core clock running.
+Full load is from the first to the last result (326 to 805 ns of the run),
+and idle is the window after it (934 to 1409 ns) with no bundle issued and
+both streams idle. The full-load figures are from the sign-off run full3
+(*Sign-off run full3*), and the idle figures from ``make idle-power`` on the
+same layout, which the clean-checkout sign-off repeated (*Sign-off from a
+clean checkout*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Total (mW)
+     - Standard cells (mW)
+     - Macros (mW)
+   * - full load
+     - 139.9 (estimate)
+     - 42.6
+     - 97.3 (estimate)
+   * - idle
+     - 88.8 (estimate)
+     - 4.7
+     - 84.1 (estimate)
+
+Standard-cell power at idle is 11.1% of that at full load, against a limit
+of 15%.
+
+The static IR drop was analysed in full3 on the full-load power, at 0.7 V.
+The array's bumps were assumed at one per rail every 50 um in each
+direction, with 16 um pads, ``VSS`` offset from ``VDD`` by half a pitch in
+both directions. Measured from the tile's south-west corner, the ``VDD``
+bumps sit at (25 + 50i, 25 + 50j) um and the ``VSS`` bumps at
+(50 + 50i, 50 + 50j) um, 24 and 20 of them on the tile. Each bump feeds the
+M9 straps of its net under its pad, at points 4 um apart along each strap
+(``flow/power_sources.tcl`` writes them into the sign-off configuration).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst static drop
+   * - ``VDD``
+     - 6.21 mV, 0.89% (estimate)
+   * - ``VSS``
+     - 6.48 mV, 0.93% (estimate)
+
+A tile that sits differently on the array's bump grid needs the analysis
+again with its own source points. The drops of the tile and the array add,
+so the array's own drop down to the bump pads must stay within 3% less the
+tile's figure, 2.11% on ``VDD`` and 2.07% on ``VSS``.
+
+Every figure marked as an estimate rests on the macro's typical-only view.
+The macros' power comes from that view and from the 2.5 mW that the plan
+counts for each macro (*Gilthead-VDSP tile plan*, Power), so it barely falls
+at idle although the chip enables are low then. The SRAM paths inside the tile are timed on
+the same view with a 10% derate, so their slack is an estimate too.

@@ -192,32 +192,74 @@ bench-lanes4:
 	LANES=4 tests/run_bench.sh sim
 
 # HAND-OFF VIEWS
-# GDS, abstract, netlist, constraints, and a timing model and SPEF for each corner. Each
-# corner runs in a session of its own, since with several corners loaded the fast model
-# takes the slow clock-to-output. The models come from a copy of the functional SDC
-# without set_driving_cell, because the model would count the driver into every arc.
+# GDS, abstract, netlist, one SPEF, the constraints of each mode and corner and a timing
+# model of each corner. Every timer session loads one corner, since with several corners
+# loaded the fast model takes the slow clock-to-output. The constraints are written from
+# the sign-off ones with the port budgets resolved on the routed tile. The models come from
+# the functional constraints without set_driving_cell, because the model would count the
+# driver into every arc. The open timer then reads each constraint file with the netlist
+# and the SPEF, and each model with the functional constraints, for the read check and the
+# comparison of the models with the netlist.
 HANDOFF = build/handoff
 HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func shift
+HANDOFF_SPEF = $(HANDOFF)/$(TOP)_asap7_rcx_patterns.spef
+HANDOFF_SCRIPTS = flow/handoff_parasitics.tcl flow/handoff_sdc.tcl flow/handoff.tcl flow/handoff_timing.tcl \
+    flow/handoff_arcs.py flow/handoff_compare.py flow/handoff_insertion.py flow/check_handoff.py
+STA = sta -no_splash -exit -threads $(THREADS)
 
-.PHONY: handoff
+.PHONY: handoff handoff-read
 handoff: THREADS = 4
-handoff: $(RUN)/7_final.odb $(CONSTRAINTS) flow/handoff.tcl flow/check_handoff.py
+handoff: $(RUN)/7_final.odb $(CONSTRAINTS) $(HANDOFF_SCRIPTS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/work
-	sed '/^ *set_driving_cell/d' constraints/func.sdc >$(HANDOFF)/work/func.sdc
-	! grep -n driving_cell $(HANDOFF)/work/func.sdc
 	cp $(RUN)/7_final.gds $(HANDOFF)/$(TOP).gds
-	cp $(RUN)/7_final.v $(HANDOFF)/$(TOP).v
-	cp $(CONSTRAINTS) $(HANDOFF)/
-	@abstract=$(HANDOFF)/$(TOP).lef; \
-	for corner in $(HANDOFF_CORNERS); do \
-	    log=$(HANDOFF)/work/$$corner.log; \
-	    CORNER=$$corner SDC=$(HANDOFF)/work/func.sdc OUT=$(HANDOFF) ABSTRACT=$$abstract \
+	CORNER=$(firstword $(HANDOFF_CORNERS)) CORNERS="$(HANDOFF_CORNERS)" OUT=$(HANDOFF) SPEF=$(HANDOFF_SPEF) \
+	    $(PNR) flow/handoff_parasitics.tcl >$(HANDOFF)/work/parasitics.log 2>&1 || { tail -20 $(HANDOFF)/work/parasitics.log; exit 1; }
+	@for corner in $(HANDOFF_CORNERS); do \
+	    for mode in $(HANDOFF_MODES); do \
+	        log=$(HANDOFF)/work/sdc_$${mode}_$$corner.log; \
+	        CORNER=$$corner MODE=$$mode SPEF=$(HANDOFF_SPEF) SDC=$(HANDOFF)/$${mode}_$$corner.sdc \
+	            $(PNR) flow/handoff_sdc.tcl >$$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	        grep '^handoff-sdc: .* mean arrival' $$log; \
+	    done; \
+	    sed '/^set_driving_cell/d' $(HANDOFF)/func_$$corner.sdc >$(HANDOFF)/work/model_func_$$corner.sdc; \
+	    ! grep -n driving_cell $(HANDOFF)/work/model_func_$$corner.sdc || exit 1; \
+	    log=$(HANDOFF)/work/model_$$corner.log; \
+	    CORNER=$$corner OUT=$(HANDOFF) SPEF=$(HANDOFF_SPEF) SDC=$(HANDOFF)/work/model_func_$$corner.sdc \
+	        INSERTION=$(HANDOFF)/work/insertion_$$corner.tsv \
 	        $(PNR) flow/handoff.tcl >$$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    grep '^worst slack' $$log | sed "s/^/$$corner: /"; \
-	    abstract=; \
 	done
-	python3 flow/check_handoff.py --dir $(HANDOFF) --top $(TOP) --corners $(HANDOFF_CORNERS)
+	python3 flow/handoff_insertion.py --dir $(HANDOFF) --top $(TOP) --corners $(HANDOFF_CORNERS) \
+	    --out $(HANDOFF)/clock_insertion.txt
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	    python3 flow/handoff_arcs.py --lib $(HANDOFF)/$(TOP)_$$corner.lib --sdc $(HANDOFF)/func_$$corner.sdc \
+	        --top $(TOP) --out $(HANDOFF)/work/arcs_$$corner.tsv || status=1; \
+	done; exit $$status
+	$(MAKE) --no-print-directory handoff-read HANDOFF=$(HANDOFF) THREADS=$(THREADS)
+
+# Read check and model comparison on the views of a hand-off folder.
+handoff-read: THREADS = 4
+handoff-read:
+	python3 flow/handoff_compare.py wrapper --netlist $(HANDOFF)/$(TOP).v --top $(TOP) --out $(HANDOFF)/work/model_wrapper.v
+	@for corner in $(HANDOFF_CORNERS); do \
+	    for mode in $(HANDOFF_MODES); do \
+	        log=$(HANDOFF)/work/read_$${mode}_$$corner.log; \
+	        CORNER=$$corner MODE=$$mode VIEW=netlist SDC=$(HANDOFF)/$${mode}_$$corner.sdc NETLIST=$(HANDOFF)/$(TOP).v \
+	            SPEF=$(HANDOFF_SPEF) REPORT=$(HANDOFF)/work/netlist_$${mode}_$$corner.tsv \
+	            $(STA) flow/handoff_timing.tcl >$$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    done; \
+	    log=$(HANDOFF)/work/model_read_func_$$corner.log; \
+	    CORNER=$$corner MODE=func VIEW=model SDC=$(HANDOFF)/func_$$corner.sdc NETLIST=$(HANDOFF)/work/model_wrapper.v \
+	        MODEL=$(HANDOFF)/$(TOP)_$$corner.lib REPORT=$(HANDOFF)/work/model_func_$$corner.tsv \
+	        $(STA) flow/handoff_timing.tcl >$$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
+	python3 flow/handoff_compare.py table --dir $(HANDOFF) --corners $(HANDOFF_CORNERS) \
+	    --out $(HANDOFF)/work/model_comparison.tsv
+	python3 flow/check_handoff.py --dir $(HANDOFF) --top $(TOP) --corners $(HANDOFF_CORNERS) \
+	    --modes $(HANDOFF_MODES) --spef $(notdir $(HANDOFF_SPEF)) --routed $(RUN)/7_final.v \
+	    --left-out 'FILLER*' 'DECAP*' 'TAPCELL*'
 
 # IDLE POWER
 # Standard-cell power in the idle window over that in the full-load window, each from

@@ -1,7 +1,6 @@
 source flow/settings.tcl
 source $kit/kit.tcl
 set corner $::env(CORNER)
-set sdc $::env(SDC)
 set out $::env(OUT)
 set_thread_count $threads
 
@@ -15,27 +14,36 @@ foreach lib $kit_libs($corner) {
     read_liberty $lib
 }
 read_db $run/7_final.odb
+read_spef $::env(SPEF)
 
-# ABSTRACT
-if {$::env(ABSTRACT) ne ""} {
-    write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT)
-}
-
-# PARASITICS
-read_sdc $sdc
-source $kit/flow/setRC.tcl
-set_propagated_clock [all_clocks]
-set_extraction_rules_file $kit/flow/rcx_patterns.rules
-extract_parasitics
-write_spef $out/${top}_$corner.spef
-read_spef $out/${top}_$corner.spef
-
-# TIMING MODEL
-# The port budgets are read again once the tree and the wires are known, so that they
-# count from the mean clock arrival as in sign-off.
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
+# CONSTRAINTS
+# The hand-off constraints of this corner without set_driving_cell, since the model would
+# count the driver of the clock port into every arc.
+read_sdc $::env(SDC)
 report_worst_slack -max
 report_worst_slack -min
+
+# CLOCK INSERTION DELAY
+# Arrival of the rising edge at every register and memory clock pin, from an ideal edge
+# at the clock port, as the timing model sees it.
+set file [open $::env(INSERTION) w]
+puts $file "clock\tport\tsink\tmacro\tearly_ps\tlate_ps"
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set port [get_full_name [lindex [get_property $clock sources] 0]]
+    foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]
+            || abs($early) > 1e6 || abs($late) > 1e6} {
+            puts "handoff: FAIL no $name arrival at [get_full_name $pin]"
+            exit 1
+        }
+        set macro [expr {[get_property [$pin instance] ref_name] eq $macro_master}]
+        puts $file [format "%s\t%s\t%s\t%d\t%.2f\t%.2f" $name $port [get_full_name $pin] $macro $early $late]
+    }
+}
+close $file
+
+# TIMING MODEL
 write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib

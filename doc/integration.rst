@@ -29,21 +29,48 @@ starting from the routed database of ``make final``, and checks them.
        and M1 to M9 obstructed over the whole tile
    * - ``vdsp_tile_SS.lib``, ``vdsp_tile_TT.lib``, ``vdsp_tile_FF.lib``
      - timing model of each corner, in ps and fF
-   * - ``vdsp_tile.spef``
-     - parasitics of the routed tile
+   * - ``vdsp_tile_asap7_rcx_patterns.spef``
+     - parasitics of the routed tile, extracted with the kit's one set of
+       rules, for every corner
    * - ``vdsp_tile.v``
-     - scan-inserted netlist of the routed tile
-   * - ``func.sdc``, ``shift.sdc``
-     - stand-alone constraints of the functional and scan-shift modes
+     - scan-inserted netlist of the routed tile, every logic cell and macro,
+       without the fill, decap and tap cells
+   * - ``func_SS.sdc`` to ``shift_FF.sdc``
+     - stand-alone constraints of the functional and scan-shift modes, one
+       file for each mode and corner
+   * - ``clock_insertion.txt``
+     - clock insertion delay of ``clk`` and ``hclk`` at each corner
    * - ``flow/release/setup_kit.sh``
      - release set-up script that builds the kit views the tile was closed
        with
 
 Each timing model is written with only its own corner's Liberty loaded and
-from the functional constraints without their driving cell, so the array
-times the ports with its own drivers. The models leave out the bounded
-crossing between the two clocks, which lies wholly inside the tile. The kit
-has one set of extraction rules, so one SPEF serves SS, TT and FF.
+from that corner's functional constraints without their driving cell, so
+the array times the ports with its own drivers. The crossing between the
+two clocks lies wholly inside the tile, and its four bounded paths are not
+in the models. They cannot be, because no model arc joins the two clocks:
+every setup, hold and clock-to-output arc of the three models has a related
+pin of the same clock as its own pin, and the models have no arc from port
+to port. On the netlist and SPEF the timer finds no path between the clocks
+that starts or ends at a port. A model written with the crossing's
+exceptions left out is the same file, byte for byte. ``make handoff`` fails
+on an arc between the clocks (``flow/handoff_arcs.py``).
+
+The stand-alone constraints give the port budgets as plain delays against
+the clock ports. Each input delay is its budget plus the mean clock arrival
+at the tile's registers, and each output delay its budget less that
+arrival, as measured on the routed tile at that corner. The arrival moves
+by up to 94 ps between corners, so each corner has its own file, to go with
+the model of that corner. The files carry the clocks, the case analysis of
+their mode, the 10% derate of the typical-only macro view, the port
+environment and the crossing's bounded paths with their reasons. The 5%
+on-chip variation derates of sign-off are left out, since the array applies
+its own to the whole chip. Each file is read into a fresh timer session
+with the netlist and the SPEF by ``make handoff``, which fails on any
+warning or unmatched object.
+
+The kit has one set of extraction rules, so one SPEF serves SS, TT and FF.
+It is named for those rules.
 
 The release set-up script takes the ASAP7 platform of ``$FLOW_HOME`` and
 writes the run-time views to ``build/kit``, or to the folder given as its
@@ -164,10 +191,60 @@ The insertion delay from each clock port to the registers behind it is
 given below for each corner. The array must balance its own clock tree
 against it.
 
-.. CLOCK INSERTION TABLE
-   Insertion delay of clk and hclk at SS, TT and FF, from
-   build/handoff/clock_insertion.
-.. END CLOCK INSERTION TABLE
+.. list-table:: Clock insertion delay (ps), from an ideal edge at the clock port
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest
+     - Mean
+     - Latest
+     - Budget reference
+   * - ``clk``
+     - SS
+     - 256.1
+     - 273.6
+     - 289.9
+     - 285.6
+   * - ``clk``
+     - TT
+     - 201.7
+     - 215.6
+     - 229.1
+     - 224.0
+   * - ``clk``
+     - FF
+     - 171.8
+     - 185.2
+     - 198.9
+     - 191.3
+   * - ``hclk``
+     - SS
+     - 43.5
+     - 45.1
+     - 47.0
+     - 70.5
+   * - ``hclk``
+     - TT
+     - 35.1
+     - 36.4
+     - 38.0
+     - 52.8
+   * - ``hclk``
+     - FF
+     - 30.9
+     - 32.2
+     - 33.5
+     - 43.4
+
+The earliest is the earliest early arrival and the latest the latest late
+arrival over every register and macro clock pin (18,087 sinks of ``clk``,
+32 of them macros, and 82 of ``hclk``), with the hand-off parasitics and no
+derate. The budget reference is the mean arrival from which the stand-alone
+constraints count the port budgets. It includes the ``BUFx2_ASAP7_75t_L``
+driving cell on the clock port, so it is later than the mean by about that
+cell's delay. The figures are from ``make handoff`` on the layout of the
+release run.
 
 Resets
 ------

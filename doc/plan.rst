@@ -195,6 +195,99 @@ Clocks and resets
 * Both resets are synchronous and active low, because ASAP7 has no scan flop
   with an asynchronous reset.
 
+Clocking and power
+------------------
+
+Every core-clock flop and macro is reached through one root gate, and register
+groups through a leaf gate below it. Each root gate has an enable flop on the
+ungated branch, which is loaded at every edge with the demand of the next
+cycle, so a gate passes an edge only if its unit was found busy one cycle
+ahead. Only the flops on the ungated branch see every edge (the enable
+flops, the reset copies, the stall decision and the control of the buffers
+and the memory pipeline).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Root gate
+     - Open at an edge when, in the cycle before
+   * - lanes (one enable for all eight)
+     - a slot starts (with 4 lanes, also the second cycle of the slot)
+   * - bank b
+     - bank b is accessed: a winner of the bundle that leaves the issue
+       stage, or a pending loser in a conflict stall cycle
+   * - register-file group g
+     - the pipeline advances and a sample pop, load or readout writes a row
+       of group g
+   * - control
+     - a slot starts, a configuration write is applied, or a conflict stall
+       is served
+
+The four macros of a bank share one chip enable flop value, loaded from the
+same bank demand as the bank's root gate. In normal operation, then:
+
+* A macro clock rises at exactly the edges at which its chip enable is high.
+  A chip enable is never high behind a closed bank gate, and a bank gate
+  never opens for macros whose chip enable is low.
+* In an idle cycle, with no slot starting, no configuration write applied and
+  no conflict stall left to serve, every root gate is closed and every chip
+  enable is low. The idle power target rests on this, because in the idle
+  window of the workload run only the ungated branch toggles.
+
+Around a core reset, let A be the first edge that samples ``rst_n`` low and E
+the first edge that samples it high again:
+
+* Every root gate is open at each edge from A + 1 to E + 1. The force term of
+  the enable flops is ``rst_n`` low or the registered reset copy high, so a
+  gate is open at edge k whenever ``rst_n`` was sampled low at k - 1 or
+  k - 2. The synchronous reset therefore reaches every flop behind the gates,
+  and the gates stay open for one edge after the reset copy is released.
+* Every chip enable is low at each edge from A + 2 to E + 1. At A + 1 an
+  access decided before the reset may still complete.
+* From E + 2 no macro is clocked or enabled until a bundle can have issued. A
+  bundle accepted at edge h issues two cycles later at the earliest, so its
+  first bank access is at h + 3, and the banks stay quiet through h + 2 for
+  the first bundle accepted after the reset.
+* ``scan_en`` high opens every gate through the test enable of the gate cell.
+  This is outside functional operation, and the testbench holds ``scan_en``
+  low.
+
+Checks in the testbench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat netlists keep no hierarchy, so the testbench cannot look at the
+enable flops. The macros keep their pins in every view, and the macro model
+counts its clock edges and its chip enable into a package that the testbench
+reads. The counts of an edge are judged at the falling edge after it, in every
+run, on the RTL and on both netlists. The bank gates are seen through the
+macro clock pins, since each drives only its bank's macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the rule
+     - Testbench failure
+   * - all 32 macro clocks rise at every edge from A + 1 to E + 1
+     - ``power rule: N of 32 macro clocks rose in the reset window``
+   * - every chip enable is low from A + 2 to E + 1
+     - ``power rule: N chip enables high in the reset window``
+   * - outside the reset window no macro clock rises with its chip enable
+       low
+     - ``power rule: N macro clocks rose with the chip enable low``
+   * - outside the reset window no chip enable is high behind a closed bank
+       gate
+     - ``power rule: N chip enables high behind a closed bank clock gate``
+   * - no macro is clocked or enabled from E + 2 through h + 2, nor in the
+       idle window of the workload run
+     - ``power rule: N macro clocks rose and M chip enables were high with no
+       bundle issued``
+   * - the testbench sees all 32 macro models
+     - ``power rule: N macro models, expected 32``
+
+The lane, register-file and control gates drive flops only. No port and no
+model shows them, so the testbench does not check them, and only the idle
+power ratio measures them. The testbench does not exercise ``scan_en``.
+
 Floorplan
 ---------
 

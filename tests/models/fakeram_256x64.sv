@@ -1,4 +1,15 @@
 // Simulation model of the 256 x 64 single-port memory macro.
+
+// Clock and chip-enable activity of every macro, summed for the testbench. The counts are
+// kept here because the bench also runs on flat netlists, where only the macros keep their
+// pins and this model.
+package fakeram_activity;
+  int macros = 0;                    // model instances
+  int clock_edges = 0;               // rising clock edges, all macros
+  int enabled_edges = 0;             // of those, with the chip enable not low
+  int enabled_now = 0;               // macros whose chip enable is not low
+endpackage
+
 module fakeram_256x64 (
   output logic [63:0] rd_out,
   input  logic [7:0]  addr_in,
@@ -26,6 +37,33 @@ module fakeram_256x64 (
       for (int k = 0; k < 256; k++) begin
         memory[k] <= 'x;
       end
+    end
+  end
+
+  // ACTIVITY COUNTS
+  bit counted_enabled;
+
+  always @(posedge clk) begin
+    fakeram_activity::clock_edges++;
+    if (ce_in !== 1'b0) begin
+      fakeram_activity::enabled_edges++;
+    end
+  end
+
+  // The level is taken at time 0 as well, since a chip enable that never changes sends no event.
+  initial begin
+    fakeram_activity::macros++;
+    counted_enabled = 1'b0;
+    forever begin
+      if ((ce_in !== 1'b0) != counted_enabled) begin
+        counted_enabled = (ce_in !== 1'b0);
+        if (counted_enabled) begin
+          fakeram_activity::enabled_now++;
+        end else begin
+          fakeram_activity::enabled_now--;
+        end
+      end
+      @(ce_in);
     end
   end
 

@@ -462,6 +462,90 @@ module vdsp_tile_tb;
     end
   end
 
+  // POWER RULE AT THE MACROS
+  // The bank clock gates and chip enables are seen only at the macros, whose models count
+  // their clock edges and enables. The counts of an edge are judged at the falling edge after
+  // it, when they have settled.
+  localparam int MACROS = 32;
+
+  bit [2:0] reset_low;                         // rst_n sampled low at the last edge and the two before
+  bit       bundle_taken;                      // a bundle moved at the last edge
+  bit       power_started;
+  bit       power_idle;                        // workload idle window
+  int       quiet_left;                        // -1 from a reset to its first bundle, then edges left
+  int       clock_edges_seen;
+  int       enabled_edges_seen;
+  int       enabled_before;                    // chip enables not low ahead of the last edge
+
+  initial begin
+    reset_low = '0;
+    bundle_taken = 1'b0;
+    power_started = 1'b0;
+    power_idle = 1'b0;
+    quiet_left = 0;
+    clock_edges_seen = 0;
+    enabled_edges_seen = 0;
+    enabled_before = 0;
+  end
+
+  always @(posedge clk) begin
+    reset_low = {reset_low[1:0], rst_n !== 1'b1};
+    bundle_taken = bnd_valid === 1'b1 && bnd_ready === 1'b1;
+  end
+
+  always @(negedge clk) begin
+    int  rose;
+    int  rose_enabled;
+    bit  forced;
+    bit  quiet;
+    rose = fakeram_activity::clock_edges - clock_edges_seen;
+    rose_enabled = fakeram_activity::enabled_edges - enabled_edges_seen;
+    clock_edges_seen = fakeram_activity::clock_edges;
+    enabled_edges_seen = fakeram_activity::enabled_edges;
+
+    // Root gates are forced open from the edge after the first low sample of rst_n through
+    // the first edge after the reset copy is released, and the chip enables are low from the
+    // second of those edges.
+    forced = reset_low[1] || reset_low[2];
+
+    // A bundle accepted at edge h issues two cycles later at the earliest, so no macro is
+    // clocked or enabled from the reset up to edge h + 2.
+    quiet = power_idle;
+    if (reset_low != '0) begin
+      quiet_left = -1;
+    end else if (quiet_left == -1) begin
+      quiet = 1'b1;
+      if (bundle_taken)
+        quiet_left = 2;
+    end else if (quiet_left > 0) begin
+      quiet = 1'b1;
+      quiet_left--;
+    end
+
+    if (power_started) begin
+      if (forced) begin
+        if (rose != MACROS)
+          fail($sformatf("power rule: %0d of %0d macro clocks rose in the reset window", rose, MACROS));
+        if (reset_low[2] && (enabled_before != 0 || rose_enabled != 0))
+          fail($sformatf("power rule: %0d chip enables high in the reset window", enabled_before));
+      end else begin
+        if (rose != rose_enabled)
+          fail($sformatf("power rule: %0d macro clocks rose with the chip enable low", rose - rose_enabled));
+        if (enabled_before != rose_enabled)
+          fail($sformatf("power rule: %0d chip enables high behind a closed bank clock gate",
+                         enabled_before - rose_enabled));
+        if (quiet && (rose != 0 || enabled_before != 0))
+          fail($sformatf("power rule: %0d macro clocks rose and %0d chip enables were high with no bundle issued",
+                         rose, enabled_before));
+      end
+    end else if (reset_low[0]) begin
+      power_started = 1'b1;
+      if (fakeram_activity::macros != MACROS)
+        fail($sformatf("power rule: %0d macro models, expected %0d", fakeram_activity::macros, MACROS));
+    end
+    enabled_before = fakeram_activity::enabled_now;
+  end
+
   // FABRIC SIDE STATE
   typedef struct {
     int          id;
@@ -1121,7 +1205,9 @@ module vdsp_tile_tb;
     // idle: clock running, bundle port and both streams quiet
     core_cycles(100);
     idle_start = $realtime;
+    power_idle = 1'b1;
     core_cycles(500);
+    power_idle = 1'b0;
     $display("FIGURE idle_start_ns %0d", $rtoi(idle_start) + 1);
     $display("FIGURE idle_end_ns %0d", $rtoi($realtime));
     if (bnd_ready !== 1'b1 || smp_ready !== 1'b1 || res_valid !== 1'b0)

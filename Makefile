@@ -1,4 +1,5 @@
 include tools/tools.mk
+SHELL = /bin/bash
 
 export TMPDIR = /tmp
 export KIT = build/kit
@@ -260,6 +261,22 @@ handoff-read:
 	python3 flow/check_handoff.py --dir $(HANDOFF) --top $(TOP) --corners $(HANDOFF_CORNERS) \
 	    --modes $(HANDOFF_MODES) --spef $(notdir $(HANDOFF_SPEF)) --routed $(RUN)/7_final.v \
 	    --left-out 'FILLER*' 'DECAP*' 'TAPCELL*'
+	python3 flow/check_gds_cells.py --gds $(HANDOFF)/$(TOP).gds --top $(TOP) --kit $(KIT) \
+	    --def $(RUN)/7_final.def --macro fakeram_256x64
+	python3 flow/check_pin_access.py --lef $(HANDOFF)/$(TOP).lef --tech $(KIT)/lef/tech.lef
+	cp flow/release/setup_kit.sh $(HANDOFF)/
+	python3 flow/pin_table.py --lef $(HANDOFF)/$(TOP).lef --netlist $(HANDOFF)/$(TOP).v --top $(TOP) \
+	    --out $(HANDOFF)/work/pins.rst
+	@# The pin table of the integration notes must be the one of this abstract.
+	@diff <(tail -n +2 doc/pins.rst) <(tail -n +2 $(HANDOFF)/work/pins.rst) >/dev/null \
+	    || { echo "handoff: FAIL doc/pins.rst differs from the abstract; make doc-pins"; exit 1; }
+	@echo "handoff: doc/pins.rst equals the table of the abstract"
+
+# Pin table of the integration notes, from the hand-off abstract.
+.PHONY: doc-pins
+doc-pins:
+	python3 flow/pin_table.py --lef $(HANDOFF)/$(TOP).lef --netlist $(HANDOFF)/$(TOP).v --top $(TOP) \
+	    --out doc/pins.rst
 
 # IDLE POWER
 # Standard-cell power in the idle window over that in the full-load window, each from
@@ -273,9 +290,14 @@ idle-power:
 # SIGN-OFF
 # Every stage from the checked-out files, the whole sign-off run, then the project's own
 # checks.
-.PHONY: signoff
+.PHONY: signoff release
 signoff: final
 	signoff/run_all.sh
+
+# A release run: the whole sign-off with the release bars, then the hand-off views.
+release: final
+	SIGNOFF_FLAGS=--release signoff/run_all.sh
+	$(MAKE) --no-print-directory handoff
 
 # CONTINUOUS INTEGRATION
 # Every step of a landing's check, with one summary line at the end.

@@ -93,5 +93,51 @@ router's violation count, and area the die.
      - 59,261
      - ``make_signoff.rst``
 
+   * - closure1: ``make signoff``, clean checkout, fixed outline
+     - ``d2f63e4``
+     - every stage, whole sign-off and own checks, SIGNOFF PASS
+     - +25.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 59,261
+     - ``closure.rst``
+
+   * - tb_power: design, bench, coverage, mutants and gate-level checks
+       with the power rule in the testbench
+     - ``36c068f`` (testbench)
+     - sign-off function checks, 30 of 30 and 20 of 20 mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants.rst``
+
+   * - hand-off rework on the closure1 layout
+     - ``9e68807``
+     - hand-off views and their checks, PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 59,261
+     - ``handoff.rst``
+
+   * - release1: ``make release``, clean checkout, release bars
+     - ``e79cf84``
+     - every stage, whole sign-off with ``--release``, own checks and
+       hand-off, SIGNOFF PASS
+     - +25.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 59,261
+     - ``release.rst``
+
 ``signoff.csv`` holds the main figures of the last whole run, written by the
 sign-off command with ``--record``.

@@ -1,0 +1,87 @@
+Release 1.0
+===========
+
+``make release`` ran on a fresh clone of commit ``e79cf84``, placed beside
+the project's locked limits so that the ``lock`` check had files to compare,
+with an empty home folder and 8 threads. It built the kit views,
+synthesized, laid out the tile to GDS, ran the whole sign-off with
+``--release``, the project's own checks, and then ``make handoff``.
+
+The layout is the same, byte for byte, as the one of closure1, and every
+figure of the record check equals ``runs/signoff.csv``, so the file was not
+renewed. The mutant figures rose to 30 of 30 and 20 of 20 with the power
+rule in the testbench.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+         100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
+         100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   PASS  gatesim      22 of 22 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS vdsp_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The report gives ``release: true`` and an empty list of checks not run.
+
+Project checks
+--------------
+
+.. code-block:: text
+
+   outline check: starting utilization 63.1% (cells 13601 um2 with scan twins, macros 22472 um2, core 57158.7 um2)
+   floorplan check: passed on build/flow/3_place.def (utilization 65.4%, centre 60.8%, 18137 flops in 16 chains)
+   skew func SS: 18087 sinks, spread of the late arrivals 24.9 ps, of the early ones 20.9 ps, skew 24.9 ps (limit 60.0)
+   skew func FF: 18087 sinks, spread of the late arrivals 21.2 ps, of the early ones 19.2 ps, skew 21.2 ps (limit 60.0)
+   slvt: 13013 of 108821 instances are SLVT (12.0%, limit 35.0%), 131080 fill, decap and tap cells left out
+   SCAN PASS
+   xcheck: PASS
+   idle-power: cell power 4.711 mW idle, 42.622 mW at full load, ratio 11.1% (limit 15%): PASS
+
+Hand-off
+--------
+
+.. code-block:: text
+
+   handoff-arcs: PASS, no arc joins pins of two clocks and no arc runs from port to port   (SS, TT, FF)
+   handoff: vdsp_tile.v has 108821 of the 239901 instances of the layout; 131080 fill, decap and tap cells are left out
+   handoff: PASS, 14 views, 796 ports, every one a pin of the abstract, 9 timer sessions read without a warning
+   gds-cells: PASS; the top-level merge must supply: fakeram_256x64
+   build/handoff/vdsp_tile.lef: 277.128 x 213.84 um, 796 signal pins, 796 reachable, whole tile obstructed on M1 M2 M3 M4 M5 M6 M7 M8 M9
+   pin-access: PASS
+   handoff: doc/pins.rst equals the table of the abstract
+
+The clock insertion delays and the mean arrivals of the stand-alone
+constraints equal those of the hand-off record (*Hand-off views:
+constraints, timing models and parasitics*) and of the integration notes.
+
+Paths
+-----
+
+The worst endpoints are those of closure1 (*Closure follow-up*, Sign-off
+paths): 25.9 ps of setup at SS on ``res_ready`` into the result buffer's
+head word, and 5.1 ps of hold at FF on a scan chain.
+
+Not checked in full
+-------------------
+
+* The DRC deck ran on 124 of the die's 616 windows, as the sign-off command
+  draws them. 183,556 markers in 14 rules that stock blocks also break were
+  not judged.
+* ASAP7 has no LVS deck. The sign-off command traced the GDS's metal and
+  vias to the cells' pins and extracted no devices.
+* Power activity comes from a simulation without cell delays, so glitch
+  power is left out, and the macros' power is the 2.5 mW a macro of the
+  plan. Power and IR drop are estimates.
+* Paths through the macros are timed on the typical-only view with a 10%
+  derate and are estimates.

@@ -13,56 +13,65 @@ release.
 
 ![Placed tile: vector banks west, matrix banks east, lanes in the centre](doc/layout.png)
 
-**Status: signed off.** `make signoff` on a clean checkout of commit
-`ecdef7c` rebuilt the layout and gave SIGNOFF PASS (29 checks passed, the
-rest not applicable, the figures within 2% of `runs/signoff.csv`), and every
-one of the project's own checks passed: skew, SLVT share, scan shift, the
-four-state start and the idle power ratio. The RTL is frozen at commit
-`75e16a0`. The locked limits now plan 80,000 cells and bound the die at
-59,262 um2; `signoff/pending` is gone, since no row is open. The runs are recorded in
+**Release 1.0, signed off.** `make release` on a clean checkout of commit
+`e79cf84`, with an empty home folder and 8 threads, rebuilt the layout, ran
+the whole sign-off with the release bars and gave SIGNOFF PASS with nothing
+open, passed every one of the project's own checks (outline and floorplan,
+skew, SLVT share, scan shift, the four-state start and the idle power
+ratio), and built every hand-off view with its checks passing. The figures
+below are from that run (release1), whose layout is the same, byte for byte,
+as that of closure1, which gave the figures of full3. The RTL is frozen at commit `75e16a0`. There
+is no `signoff/pending` file, since nothing is open. The release notes are in
+[doc/release.rst](doc/release.rst), the integration notes in
+[doc/integration.rst](doc/integration.rst), and the runs in
 [runs/](runs/README.rst).
 
 ## Targets
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Core clock, setup | 952 ps at SS, 0.63 V, 100 C | +25.9 ps slack | full3 |
-| Hold, every mode and corner | 0 ps or more | +5.1 ps worst (FF) | full3 |
-| Throughput, `mvp_cycles * lanes / 64` | 1.0 at most | 1.0 (8 cycles a product, 8 lanes) | full3 |
-| Vector load latency | 4 cycles at most | 4 | full3 |
-| Reference cycle counts | equal to the model | equal in all 15 kernel cases | full3 bench |
-| Core-clock skew | 60 ps at most | 24.9 ps SS, 21.2 ps FF (`make skew`); 22.8 ps by sign-off | flow 2, full3 |
-| SLVT share of instances | 35% at most | 12.0% (`make slvt`) | flow 2 |
-| Static IR drop, each rail | 3% at most | 0.93% (6.5 mV) | full3 |
-| Idle over full-load cell power | 15% at most | 11.1% (4.71 mW over 42.62 mW, `make idle-power`) | full3 and power_idle |
-| Starting utilization | 63% | 63% at the floorplan, 68.2% placed after repair and the tree | full3 |
-| Outline | about 1.3:1, wider than tall | 277.128 x 213.840 um die (1.30:1) | full3 |
-| Router and DRC violations | 0 | 0 and 0 (stock markers of the kit's deck not judged) | full3 |
-| Cells | about 80,000 planned, 120,000 at most | 76,677 after synthesis, 108,789 placed | full3 |
-| Coverage, lines and branches | 90% | 100% and 97.9% | full3 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | full3 |
+| Target | Required | Measured in release1 |
+|---|---|---|
+| Core clock, setup | 952 ps at SS, 0.63 V, 100 C | +25.9 ps slack |
+| Hold, every mode and corner | 0 ps or more | +5.1 ps worst (FF) |
+| Throughput, `mvp_cycles * lanes / 64` | 1.0 at most | 1.0 (8 cycles a product, 8 lanes) |
+| Vector load latency | 4 cycles at most | 4 |
+| Reference cycle counts | equal to the model | equal in all 15 kernel cases |
+| Core-clock skew | 60 ps at most | 24.9 ps SS, 21.2 ps FF (`make skew`); 22.8 ps by sign-off |
+| SLVT share of instances | 35% at most | 12.0% (`make slvt`) |
+| Static IR drop, each rail | 3% at most | 0.93% (estimate) |
+| Idle over full-load cell power | 15% at most | 11.1% (4.71 mW over 42.62 mW, `make idle-power`) |
+| Starting utilization | 63% | 63.1% of the fixed core (`make check`); 65.4% placed |
+| Outline | about 1.3:1, wider than tall; die at most 59,262 um2 | 277.128 x 213.840 um, 59,261 um2 (1.30:1) |
+| Port budgets | 430 ps streams, 380 ps bundles, 1.25 ns AHB | met in sign-off (`sdc`, `slack`) |
+| Router and DRC violations | 0 | 0 and 0 (stock markers of the kit's deck not judged) |
+| Cells | about 80,000 planned, 120,000 at most | 76,677 after synthesis, 76,530 without buffers and ties |
+| Coverage, lines and branches | 90% | 100% and 97.9% |
+| Mutants caught, all and control | 85%, 70% | 30 of 30, 20 of 20 |
 
-Figures from the flow and its own checks (`make skew`, `make slvt`, scan
-shift, four-state start) are from the layout of commit `c4f7d67`, which is
-the layout that full3 read.
+Figures that touch the macros (SRAM paths, power, IR drop) rest on the
+macro's typical-only view and are estimates.
 
 What is open or weaker than it looks:
 
-* The SRAM timing and power rest on the macro's typical-only view with a 10%
-  derate, so every figure that touches the macros is an estimate.
-* Skew is measured as the spread of the arrivals at one corner. The window
-  from the earliest early to the latest late arrival, which adds the 5%
-  derates of the whole insertion delay, is 64.6 ps at SS.
-* The clock tree uses SLVT buffers and clock gates, against the plan's rule
-  that only timing repair uses SLVT. The share stays at 12%.
-* Four mutants survive that change only power (clock gates closed one cycle
-  after reset, idle reads of one bank, a chip enable held high behind a
-  gated clock). No port or register shows them.
+* The macro has a typical-only view. SRAM paths are timed on it with a 10%
+  derate, and its power is the plan's 2.5 mW a macro, so timing through the
+  macros, power and IR drop are estimates.
+* Skew is held to the spread of the arrivals at one corner (24.9 ps at SS).
+  The window from the earliest early to the latest late arrival, which adds
+  the 5% derates of the whole insertion delay, is 64.6 ps at SS. The plan
+  gives the reason (Clocks and resets).
+* `scan_en` is held by case analysis in both modes, so its own paths to the
+  scan flops and clock gates are not timed. The test program must change it
+  only while the clocks are stopped.
+* The testbench checks the bank clock gates and chip enables at the macros,
+  but cannot see the lane, register-file and control root gates, which only
+  the idle power ratio measures, and never drives `scan_en` high.
+* The hand-off timing models and constraints carry no on-chip variation
+  derate, there is no model of the shift mode, and the models were compared
+  with the netlist in the open timer only. Over whole buses they are up to
+  14 ps pessimistic and up to 4.2 ps optimistic on the hold of some
+  `smp_data` bits.
 * The 4-lane build saves 12% of the cells, not the 40% estimated, because it
   keeps all eight logical lanes' state.
-* The timing models of `make handoff` leave out the clock exceptions of the
-  crossing (the timer warns LPN-0006), and the three SPEF files are equal,
-  because the kit has one set of extraction rules.
 
 ## Using the repository
 
@@ -84,13 +93,15 @@ Other targets:
 | `make final` | release set-up, synthesis, floorplan, scan, placement, clock tree, routing and GDS under `build/flow` |
 | `make eco` | the scripted ECO stage on the routed database |
 | `make signoff` | every stage from a clean checkout, then the whole sign-off run and the project's own checks |
+| `make release` | `make signoff` with the release bars, then `make handoff` |
 | `make idle-power` | the two power windows and the idle ratio |
-| `make handoff` | GDS, LEF abstract, Liberty for SS, TT and FF, SPEF, netlist and SDC under `build/handoff` |
+| `make handoff` | GDS, LEF abstract, Liberty for SS, TT and FF, one SPEF, netlist, stand-alone SDC for each mode and corner, clock insertion delays and the set-up script under `build/handoff`, with their checks |
+| `make doc-pins` | the pin table of the integration notes, from the hand-off abstract |
 | `tests/run_bench.sh` | every bench run in the simulator and in Verilator |
 | `make bench-lanes4` | the bench at `LANES = 4` |
 
 Required tools: the sign-off command `signoff` (the project's sign-off; only
-SIGNOFF PASS signs off), OpenROAD, Verilator, KLayout, Python 3 and the
+SIGNOFF PASS signs off), OpenROAD, OpenSTA, Verilator, KLayout, Python 3 and the
 synthesis, place-and-route, simulation and equivalence tools listed in
 [tools/README.rst](tools/README.rst). The ASAP7 platform is read from
 `$FLOW_HOME/platforms/asap7`, and `flow/release/setup_kit.sh` builds the
@@ -100,7 +111,7 @@ run-time views, without the withdrawn 256x256 memory, under `build/kit`.
 
 | Folder | Content |
 |---|---|
-| `doc/` | the plan, the interface specification, the design review table |
+| `doc/` | the plan, the interface specification, the design review table, the integration notes and the release notes |
 | `rtl/` | the tile RTL, one module per file |
 | `model/` | the reference model, which writes `tests/cases/` |
 | `tests/` | testbench, cases, cell models, scan-shift, four-state and power checks |

@@ -160,7 +160,7 @@ if not all(corner in spef for corner in args.corners) or "*SPEF" not in spef:
     fail(f"{args.spef} does not open by naming the corners {' '.join(args.corners)} that it serves")
 
 # CONSTRAINTS
-# Plain SDC: generated, with every budget a number and nothing of the sign-off helper left.
+# Plain SDC: generated, with every budget a number and nothing of the sign-off procedures left.
 for corner in args.corners:
     for mode in args.modes:
         name = f"{mode}_{corner}.sdc"

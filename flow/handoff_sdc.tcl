@@ -17,7 +17,7 @@ read_spef $::env(SPEF)
 
 # MEAN CLOCK ARRIVAL
 # The sign-off constraints are read as sign-off reads them on the routed tile, and the mean
-# arrival of each clock is taken from the same helper that places their port budgets.
+# arrival of each clock is taken from the same procedure that places their port budgets.
 set ::clock_tree_built 1
 read_sdc $source_sdc
 set_propagated_clock [all_clocks]
@@ -160,7 +160,7 @@ proc constraint {command args} {
     emit [join [concat $command [lmap word $args { word_text $word }]]]
 }
 
-proc signoff_helper {child path} {
+proc signoff_procedures {child path} {
     if {$path ne "/opt/signoff/sdc.tcl"} { error "source $path is not translated" }
     $child eval { proc at_mean_arrival {clock} { list -clock $clock -from_mean_arrival $clock } }
 }
@@ -175,7 +175,7 @@ foreach command {create_clock create_generated_clock set_clock_uncertainty set_c
         set_max_fanout} {
     interp alias $translator $command {} constraint $command
 }
-interp alias $translator source {} signoff_helper $translator
+interp alias $translator source {} signoff_procedures $translator
 
 # An unquoted bus subscript such as smp_data[*] runs as a command, which the timers answer
 # with its own text. The translator does the same.

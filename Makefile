@@ -193,17 +193,20 @@ bench-lanes4:
 	LANES=4 tests/run_bench.sh sim
 
 # HAND-OFF VIEWS
-# GDS, abstract, netlist, one SPEF, the constraints of each mode and corner and a timing
-# model of each corner. Every timer session loads one corner, since with several corners
-# loaded the fast model takes the slow clock-to-output. The constraints are written from
-# the sign-off ones with the port budgets resolved on the routed tile. The models come from
-# the functional constraints without set_driving_cell, because the model would count the
-# driver into every arc. The open timer then reads each constraint file with the netlist
-# and the SPEF, and each model with the functional constraints, for the read check and the
-# comparison of the models with the netlist.
+# GDS, abstract, netlist, one SPEF, the constraints of each mode and corner, a timing
+# model of the functional mode at each corner and one of the shift mode at SS and FF.
+# Every timer session loads one corner, since with several corners loaded the fast model
+# takes the slow clock-to-output. The constraints are written from the sign-off ones with
+# the port budgets resolved on the routed tile. Each model comes from the constraints of
+# its mode without set_driving_cell, because the model would count the driver into every
+# arc. The open timer then reads each constraint file with the netlist and the SPEF, and
+# each model with the constraints of its mode, for the read check and the comparison of
+# the models with the netlist.
 HANDOFF = build/handoff
+HANDOFF_LAYOUT = $(RUN)/7_final
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
+HANDOFF_SHIFT_CORNERS = $(filter SS FF,$(HANDOFF_CORNERS))
 HANDOFF_SPEF = $(HANDOFF)/$(TOP)_asap7_rcx_patterns.spef
 HANDOFF_SCRIPTS = flow/handoff_parasitics.tcl flow/handoff_sdc.tcl flow/handoff.tcl flow/handoff_timing.tcl \
     flow/handoff_arcs.py flow/handoff_compare.py flow/handoff_insertion.py flow/check_handoff.py
@@ -211,10 +214,11 @@ STA = sta -no_splash -exit -threads $(THREADS)
 
 .PHONY: handoff handoff-read
 handoff: THREADS = 4
-handoff: $(RUN)/7_final.odb $(CONSTRAINTS) $(HANDOFF_SCRIPTS)
+handoff: export LAYOUT = $(HANDOFF_LAYOUT)
+handoff: $(HANDOFF_LAYOUT).odb $(CONSTRAINTS) $(HANDOFF_SCRIPTS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/work
-	cp $(RUN)/7_final.gds $(HANDOFF)/$(TOP).gds
+	cp $(HANDOFF_LAYOUT).gds $(HANDOFF)/$(TOP).gds
 	CORNER=$(firstword $(HANDOFF_CORNERS)) CORNERS="$(HANDOFF_CORNERS)" OUT=$(HANDOFF) SPEF=$(HANDOFF_SPEF) \
 	    $(PNR) flow/handoff_parasitics.tcl >$(HANDOFF)/work/parasitics.log 2>&1 || { tail -20 $(HANDOFF)/work/parasitics.log; exit 1; }
 	@for corner in $(HANDOFF_CORNERS); do \
@@ -228,15 +232,28 @@ handoff: $(RUN)/7_final.odb $(CONSTRAINTS) $(HANDOFF_SCRIPTS)
 	    ! grep -n driving_cell $(HANDOFF)/work/model_func_$$corner.sdc || exit 1; \
 	    log=$(HANDOFF)/work/model_$$corner.log; \
 	    CORNER=$$corner OUT=$(HANDOFF) SPEF=$(HANDOFF_SPEF) SDC=$(HANDOFF)/work/model_func_$$corner.sdc \
-	        INSERTION=$(HANDOFF)/work/insertion_$$corner.tsv \
+	        INSERTION=$(HANDOFF)/work/insertion_$$corner.tsv LIBRARY=$(TOP)_$$corner \
 	        $(PNR) flow/handoff.tcl >$$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    grep '^worst slack' $$log | sed "s/^/$$corner: /"; \
+	done
+	@for corner in $(HANDOFF_SHIFT_CORNERS); do \
+	    sed '/^set_driving_cell/d' $(HANDOFF)/shift_$$corner.sdc >$(HANDOFF)/work/model_shift_$$corner.sdc; \
+	    ! grep -n driving_cell $(HANDOFF)/work/model_shift_$$corner.sdc || exit 1; \
+	    log=$(HANDOFF)/work/model_shift_$$corner.log; \
+	    CORNER=$$corner OUT=$(HANDOFF) SPEF=$(HANDOFF_SPEF) SDC=$(HANDOFF)/work/model_shift_$$corner.sdc \
+	        INSERTION=$(HANDOFF)/work/insertion_shift_$$corner.tsv LIBRARY=$(TOP)_shift_$$corner \
+	        $(PNR) flow/handoff.tcl >$$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep '^worst slack' $$log | sed "s/^/shift $$corner: /"; \
 	done
 	python3 flow/handoff_insertion.py --dir $(HANDOFF) --top $(TOP) --corners $(HANDOFF_CORNERS) \
 	    --out $(HANDOFF)/clock_insertion.txt
 	@status=0; for corner in $(HANDOFF_CORNERS); do \
 	    python3 flow/handoff_arcs.py --lib $(HANDOFF)/$(TOP)_$$corner.lib --sdc $(HANDOFF)/func_$$corner.sdc \
 	        --top $(TOP) --out $(HANDOFF)/work/arcs_$$corner.tsv || status=1; \
+	done; \
+	for corner in $(HANDOFF_SHIFT_CORNERS); do \
+	    python3 flow/handoff_arcs.py --lib $(HANDOFF)/$(TOP)_shift_$$corner.lib --sdc $(HANDOFF)/shift_$$corner.sdc \
+	        --top $(TOP) --out $(HANDOFF)/work/arcs_shift_$$corner.tsv || status=1; \
 	done; exit $$status
 	$(MAKE) --no-print-directory handoff-read HANDOFF=$(HANDOFF) THREADS=$(THREADS)
 
@@ -256,13 +273,22 @@ handoff-read:
 	        MODEL=$(HANDOFF)/$(TOP)_$$corner.lib REPORT=$(HANDOFF)/work/model_func_$$corner.tsv \
 	        $(STA) flow/handoff_timing.tcl >$$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done
+	@for corner in $(HANDOFF_SHIFT_CORNERS); do \
+	    log=$(HANDOFF)/work/model_read_shift_$$corner.log; \
+	    CORNER=$$corner MODE=shift VIEW=model SDC=$(HANDOFF)/shift_$$corner.sdc NETLIST=$(HANDOFF)/work/model_wrapper.v \
+	        MODEL=$(HANDOFF)/$(TOP)_shift_$$corner.lib REPORT=$(HANDOFF)/work/model_shift_$$corner.tsv \
+	        $(STA) flow/handoff_timing.tcl >$$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
 	python3 flow/handoff_compare.py table --dir $(HANDOFF) --corners $(HANDOFF_CORNERS) \
 	    --out $(HANDOFF)/work/model_comparison.tsv
+	python3 flow/handoff_compare.py table --dir $(HANDOFF) --corners $(HANDOFF_SHIFT_CORNERS) --mode shift \
+	    --out $(HANDOFF)/work/model_comparison_shift.tsv
 	python3 flow/check_handoff.py --dir $(HANDOFF) --top $(TOP) --corners $(HANDOFF_CORNERS) \
-	    --modes $(HANDOFF_MODES) --spef $(notdir $(HANDOFF_SPEF)) --routed $(RUN)/7_final.v \
+	    --modes $(HANDOFF_MODES) --shift-corners $(HANDOFF_SHIFT_CORNERS) \
+	    --spef $(notdir $(HANDOFF_SPEF)) --routed $(HANDOFF_LAYOUT).v \
 	    --left-out 'FILLER*' 'DECAP*' 'TAPCELL*'
 	python3 flow/check_gds_cells.py --gds $(HANDOFF)/$(TOP).gds --top $(TOP) --kit $(KIT) \
-	    --def $(RUN)/7_final.def --macro fakeram_256x64
+	    --def $(HANDOFF_LAYOUT).def --macro fakeram_256x64
 	python3 flow/check_pin_access.py --lef $(HANDOFF)/$(TOP).lef --tech $(KIT)/lef/tech.lef
 	cp flow/release/setup_kit.sh $(HANDOFF)/
 	python3 flow/pin_table.py --lef $(HANDOFF)/$(TOP).lef --netlist $(HANDOFF)/$(TOP).v --top $(TOP) \

@@ -28,7 +28,9 @@ starting from the routed database of ``make final``, and checks them.
      - abstract, with the signal pins on the edges, the supply straps on M9
        and M1 to M9 obstructed over the whole tile
    * - ``vdsp_tile_SS.lib``, ``vdsp_tile_TT.lib``, ``vdsp_tile_FF.lib``
-     - timing model of each corner, in ps and fF
+     - timing model of the functional mode at each corner, in ps and fF
+   * - ``vdsp_tile_shift_SS.lib``, ``vdsp_tile_shift_FF.lib``
+     - timing model of the scan-shift mode at SS and FF, in ps and fF
    * - ``vdsp_tile_asap7_rcx_patterns.spef``
      - parasitics of the routed tile, extracted with the kit's one set of
        rules, for every corner
@@ -45,16 +47,41 @@ starting from the routed database of ``make final``, and checks them.
        with
 
 Each timing model is written with only its own corner's Liberty loaded and
-from that corner's functional constraints without their driving cell, so
+from that corner's constraints of its mode without their driving cell, so
 the array times the ports with its own drivers. The crossing between the
 two clocks lies wholly inside the tile, and its four bounded paths are not
 in the models. They cannot be, because no model arc joins the two clocks:
-every setup, hold and clock-to-output arc of the three models has a related
+every setup, hold and clock-to-output arc of the five models has a related
 pin of the same clock as its own pin, and the models have no arc from port
 to port. On the netlist and SPEF the timer finds no path between the clocks
 that starts or ends at a port. A model written with the crossing's
 exceptions left out is the same file, byte for byte. ``make handoff`` fails
 on an arc between the clocks (``flow/handoff_arcs.py``).
+
+The array reads one model of the tile for each mode and corner: the library
+``vdsp_tile_SS``, ``vdsp_tile_TT`` or ``vdsp_tile_FF`` with
+``func_CORNER.sdc`` for functional timing, and ``vdsp_tile_shift_SS`` or
+``vdsp_tile_shift_FF`` with ``shift_CORNER.sdc`` for scan shift. Both
+libraries of a corner hold the cell ``vdsp_tile``, so a timer session reads
+only one of them. A session that reads both links the library read first:
+the open timer does so without a warning, and the place-and-route timer
+warns and takes the pins from the first and the delays from the last.
+
+The held ``scan_en`` removes that port's arcs from the shift models, which
+would otherwise join the two clocks. The shift models keep the setup and
+hold arcs of the functional inputs, because the model writer still times the
+scan flops' data pins with the scan enable held. Their port arcs equal those
+of the functional models of the same corner, to within 0.07 ps on the setup
+of ``res_ready`` at FF. Of the clock pins' own groups, the minimum period of
+``hclk`` is 45 ps shorter in the shift models, and the rest differ by 0.24
+ps at most. Against the netlist with the SPEF, the shift models give the
+setup and hold of ``scan_in`` and the clock to output of ``scan_out`` within
+1.0 ps at SS and FF. For that comparison the scan enable is held at the scan
+flops alone, because the open timer passes only the falling clock edge
+through a clock gate whose test enable is held at 1: it drops the gate's
+unconditional clock arc for the conditional one, which is defined for the
+falling edge only. A flat shift-mode run of the netlist in that timer needs
+the same.
 
 The stand-alone constraints give the port budgets as plain delays against
 the clock ports. Each input delay is its budget plus the mean clock arrival

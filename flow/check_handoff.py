@@ -10,6 +10,7 @@ parser.add_argument("--dir", required=True)
 parser.add_argument("--top", required=True)
 parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--modes", nargs="+", required=True)
+parser.add_argument("--shift-corners", nargs="*", required=True)
 parser.add_argument("--spef", required=True)
 parser.add_argument("--routed", required=True)
 parser.add_argument("--left-out", nargs="+", required=True)
@@ -31,6 +32,7 @@ def path(name):
 views = [f"{args.top}.gds", f"{args.top}.lef", f"{args.top}.v", args.spef, "clock_insertion.txt"]
 for corner in args.corners:
     views += [f"{args.top}_{corner}.lib"] + [f"{mode}_{corner}.sdc" for mode in args.modes]
+views += [f"{args.top}_shift_{corner}.lib" for corner in args.shift_corners]
 for name in views:
     if not os.path.isfile(path(name)):
         fail(f"{name} missing")
@@ -112,16 +114,22 @@ for name in ("clk", "hclk", "rst_n", "scan_en"):
         print(f"pins: {name} on {' '.join(pins[name][0])}, {pins[name][2]} edge, use {pins[name][1]}")
 
 # TIMING MODELS
-for corner in args.corners:
-    library = read(f"{args.top}_{corner}.lib")
+# The functional and shift models of a corner hold the same cell, so each library has a
+# name of its own, which is also the file's.
+models = [f"{args.top}_{corner}" for corner in args.corners]
+models += [f"{args.top}_shift_{corner}" for corner in args.shift_corners]
+for model in models:
+    library = read(f"{model}.lib")
+    if not re.search(rf"^library\s*\(\s*\"?{re.escape(model)}\"?\s*\)", library, re.M):
+        fail(f"{model}.lib is not the library {model}")
     if not re.search(rf"\bcell\s*\(\s*\"?{re.escape(args.top)}\"?\s*\)", library):
-        fail(f"no cell {args.top} in {args.top}_{corner}.lib")
+        fail(f"no cell {args.top} in {model}.lib")
         continue
     modelled = set(re.findall(r"^\s*pin\s*\(\s*\"?([^\s\")]+)\"?\s*\)", library, re.M))
     modelled = {name.replace("\\", "") for name in modelled}
     absent = sorted(set(ports) - modelled)
     if absent:
-        fail(f"{len(absent)} ports without a pin in {args.top}_{corner}.lib: {' '.join(absent[:10])}")
+        fail(f"{len(absent)} ports without a pin in {model}.lib: {' '.join(absent[:10])}")
 
 # NETLIST AGAINST THE LAYOUT
 # The delivered netlist holds every instance of the routed netlist except the fill, decap
@@ -173,10 +181,11 @@ for corner in args.corners:
 
 # READ CHECKS
 # Each delivered constraint file with the netlist and SPEF, and each model with the
-# functional constraints, in fresh sessions of the open timer. Whatever the session prints
+# constraints of its mode, in fresh sessions of the open timer. Whatever the session prints
 # after the kit is read and before the check is done must hold no warning or error.
 logs = [f"work/read_{mode}_{corner}.log" for corner in args.corners for mode in args.modes]
 logs += [f"work/model_read_func_{corner}.log" for corner in args.corners]
+logs += [f"work/model_read_shift_{corner}.log" for corner in args.shift_corners]
 for name in logs:
     before = len(failures)
     lines = read(name).splitlines()

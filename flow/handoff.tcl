@@ -13,7 +13,7 @@ foreach lef $kit_lefs {
 foreach lib $kit_libs($corner) {
     read_liberty $lib
 }
-read_db $run/7_final.odb
+read_db $::env(LAYOUT).odb
 read_spef $::env(SPEF)
 
 # CONSTRAINTS
@@ -46,4 +46,5 @@ foreach clock [all_clocks] {
 close $file
 
 # TIMING MODEL
-write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
+set library $::env(LIBRARY)
+write_timing_model -library_name $library -cell_name $top $out/$library.lib

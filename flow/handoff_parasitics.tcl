@@ -11,7 +11,7 @@ foreach lef $kit_lefs {
 foreach lib $kit_libs($corner) {
     read_liberty $lib
 }
-read_db $run/7_final.odb
+read_db $::env(LAYOUT).odb
 
 # ABSTRACT
 write_abstract_lef -bloat_occupied_layers $out/$top.lef

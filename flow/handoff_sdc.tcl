@@ -12,7 +12,7 @@ foreach lef $kit_lefs {
 foreach lib $kit_libs($corner) {
     read_liberty $lib
 }
-read_db $run/7_final.odb
+read_db $::env(LAYOUT).odb
 read_spef $::env(SPEF)
 
 # MEAN CLOCK ARRIVAL

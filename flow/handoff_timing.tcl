@@ -39,10 +39,10 @@ foreach line [split [string trim $findings] \n] {
 }
 
 # Every endpoint must be timed in functional mode. In shift mode the held scan enable turns
-# off the functional data checks, and this timer passes no clock edge through a clock gate
-# whose test enable is held at 1, so registers behind the gates go untimed: there the
-# check only asks that each untimed endpoint be a register's data or scan input or a scan
-# output.
+# off the functional data checks, and this timer passes no rising clock edge through a
+# clock gate whose test enable is held at 1, so registers behind the gates go untimed:
+# there the check only asks that each untimed endpoint be a register's data or scan input
+# or a scan output.
 with_output_to_variable findings { check_setup -verbose -unconstrained_endpoints }
 set untimed [lrange [lmap line [split [string trim $findings] \n] { string trim $line }] 1 end]
 set unexpected {}
@@ -133,6 +133,23 @@ foreach launch $clocks {
     }
 }
 puts "handoff-read: paths from input ports to output ports: [count_paths -from [all_inputs] -to [all_outputs]]"
+
+# SCAN ENABLE AT THE SCAN FLOPS
+# A test enable held at 1 makes this timer drop the clock gate's unconditional clock arc for
+# its conditional one, which has a falling edge only. For the port timing of the netlist in
+# shift mode the scan enable is therefore held at the register pins that it sets, and left
+# free at the clock gates, which then pass both edges as an open gate does.
+if {$view eq "netlist" && $mode eq "shift"} {
+    set held [lmap pin [get_pins -of_objects [all_registers] -filter "direction == input"] {
+        if {[sta::pin_sim_logic_value $pin] ne "1"} continue
+        set pin
+    }]
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 $held
+    with_output_to_variable findings { check_setup -verbose -unconstrained_endpoints }
+    set untimed [llength [lrange [split [string trim $findings] \n] 1 end]]
+    puts "handoff-read: scan enable held at [llength $held] register pins, $untimed untimed endpoints"
+}
 
 # PORT TIMING
 # Worst setup and hold slack of the paths through each port, and the arrival at each output.

@@ -5,8 +5,12 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and read only the requirements and the plan. Each finding below was shown
 with a failing case, and the plan carries its fix. A second reading of the
 plan and the requirements added cases R2-1 to R2-4, and the RTL work added
-D-1. The last column names the bench run (``+test=NAME`` of the testbench),
-kernel case (``tests/cases``) or layout run that covers each row.
+D-1. The plan of functional ECO 1 (the SAT register of release 1.1) was
+reviewed the same way, by a reviewer who had no part in it, and gave E1-1 to
+E1-5. R3-1 is a finding on the hand-off of release 1.0. The last column names
+the bench run (``+test=NAME`` of the testbench), kernel case (``tests/cases``)
+or layout run that covers each row. The ECO's bench run ``saturation`` is
+part of the bench patch in ``eco/eco1``.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +151,55 @@ kernel case (``tests/cases``) or layout run that covers each row.
      - serious
      - A third (hold) register in each load path slice.
      - ``conflicts``, case ``conflict``
+   * - E1-1
+     - Software reads SAT and writes the value back to clear it. The write
+       reaches the core more than 20 core cycles later, after two readouts of
+       the sustained workload, and a plain write-clears register loses a clip
+       of a third element that one of them set.
+     - serious
+     - SAT is write one to clear: a write clears only the bits written as 1,
+       and a set in the clearing cycle wins.
+     - ``saturation`` (a clip between a read and its clearing write survives;
+       a write with mixed ones and zeros clears only the ones)
+   * - E1-2
+     - New SAT flops hooked to the nearest leaf clock gate, the readout
+       word's, see no edge in the stall cycle in which a clear is applied, so
+       the clear is lost.
+     - serious
+     - Each new flop goes on the clock net that the patched netlist gives it;
+       SAT sits behind the configuration counters' gate.
+     - ECO layout log (each new flop and the gate it is clocked below), the
+       sign-off ``equiv`` check of the ECO netlist, and ``saturation`` in the
+       sign-off gate-level runs
+   * - E1-3
+     - SAT stitched into chain 15 beside the fabric flops: an ``hclk`` flop
+       then feeds a ``clk`` flop, whose hold nothing times, and the chain
+       drops a bit.
+     - serious
+     - New flops join only the core-clock chains 0 to 14, and the chain table
+       gives the new lengths.
+     - ``make eco1-checks`` (scan shift through every chain of the ECO
+       layout)
+   * - E1-4
+     - The fabric half of the slave maps core offsets up to word 41, so 0x0A8
+       gets ERROR whatever the core does.
+     - minor
+     - The patch changes the fabric decode too; 0x0AC still gets ERROR.
+     - ``saturation`` and ``registers`` (0x0A8 served, 0x0AC ERROR)
+   * - E1-5
+     - A clear is applied only in a cycle without a slot start, so a set and
+       a clear never meet in one cycle, and the boundary that matters is a
+       readout issued before the clear whose bit lands after it.
+     - minor
+     - The interface note defines, in issue slots, which readouts a clearing
+       write covers.
+     - ``saturation`` (readouts issued 1 to 16 slots before the first slot
+       that sees a clear, one element each)
+   * - R3-1
+     - The hand-off has no timing model of the shift mode, so the top cannot
+       time scan shift through the tile.
+     - minor
+     - The hand-off adds Liberty models of the shift mode at SS and FF,
+       checked as the functional ones are.
+     - ``make handoff`` (arc check per clock and a read without a warning
+       in a fresh timer session, for each model)

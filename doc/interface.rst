@@ -462,6 +462,12 @@ beats, and ``hprot`` is ignored.
      - R, write clears
      - 0
      - stall cycles caused by bank conflicts
+   * - 0x0A8
+     - SAT
+     - R, write one to clear
+     - 0
+     - bits 7:0, element e of a readout left its 16-bit range; bits 31:8
+       read 0; added in release 1.1
 
 Writes to read-only registers are ignored. Unmapped offsets, offsets that are
 not a multiple of 4 and ``hsize`` other than 2 get the ERROR response.
@@ -474,6 +480,32 @@ was applied.
 
 The ERROR response takes two cycles: ``hresp`` high with ``hreadyout`` low,
 then ``hresp`` high with ``hreadyout`` high.
+
+Saturation status
+-----------------
+
+SAT tells software which elements of its readouts clipped, so that it can
+rescale before the next block. Bit e is set by a readout whose element e,
+after the shift and the rounding, has an I or a Q value outside -32768 to
+32767. This holds whether or not ``CTRL.sat_en`` clamps the value, and
+whatever the readout's destination (result stream, register-file row or
+both). Elements that the readout mode leaves zero never set a bit, and
+neither does a lane that is cleared in ``CTRL.lane_en``, because it gives zero
+to the readout. SAT is reset to 0 by ``rst_n`` and is not affected by
+``hresetn``.
+
+A readout of slot t sets its bits at the end of slot t + 8, in the same cycle
+in which its word is written. As for every entry of the Timing table, the end
+of slot t + 8 comes with the issue of the bundle of slot t + 9, so a gap on
+the bundle port holds the bits back until the next bundle issues. A write to
+SAT clears each bit that is written as 1 and leaves the others alone, so
+software writes back the value that it read. A write that bundles of slot u
+and later see (see the ordering rules) clears the bits that readouts of slot
+u - 10 and earlier have set. Readouts of slot u - 9 and later set their bits
+after the write, so a clip that happens between a read of SAT and the write
+that clears it is never lost. A read that bundles of slot u and later see
+returns the bits of readouts of slot u - 10 and earlier. A set and a clear of
+one bit in one cycle leave the bit set.
 
 Resets
 ------

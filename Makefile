@@ -314,16 +314,22 @@ idle-power:
 	python3 tests/power/idle_ratio.py --load build/signoff/power_load/report.json --idle build/signoff/power_idle/report.json
 
 # SIGN-OFF
-# Every stage from the checked-out files, the whole sign-off run, then the project's own
-# checks.
+# Every stage of release 1.0 and of ECO 1 from the checked-out files, the whole sign-off run
+# of each, then the project's own checks on both layouts.
 .PHONY: signoff release
-signoff: final
+signoff: final eco1
 	signoff/run_all.sh
 
-# A release run: the whole sign-off with the release bars, then the hand-off views.
-release: final
+# A release run: the same with the release bars, then the hand-off views of the ECO layout,
+# and its abstract's pins compared with those of the release 1.0 layout.
+release: final eco1
 	SIGNOFF_FLAGS=--release signoff/run_all.sh
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(ECO1)/8_eco1
+	rm -rf build/handoff_1.0
+	mkdir -p build/handoff_1.0
+	LAYOUT=$(RUN)/7_final CORNER=SS CORNERS=SS OUT=build/handoff_1.0 SPEF=build/handoff_1.0/vdsp_tile.spef \
+	    $(PNR) flow/handoff_parasitics.tcl >build/handoff_1.0/abstract.log 2>&1 || (tail -20 build/handoff_1.0/abstract.log; exit 1)
+	python3 flow/compare_pins.py --lef build/handoff_1.0/$(TOP).lef $(HANDOFF)/$(TOP).lef
 
 # CONTINUOUS INTEGRATION
 # Every step of a landing's check, with one summary line at the end.
@@ -335,3 +341,6 @@ clean:
 	rm -rf $(RUN)
 
 FORCE:
+
+# Functional ECOs on the release 1.0 layout.
+include eco/eco1.mk

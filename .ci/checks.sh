@@ -24,9 +24,10 @@ step() {
 }
 
 signoff_step() {
-    local log=$1
-    shift
-    signoff run signoff/vdsp_tile.toml "$@" | tee "$log.out"
+    local config=$1
+    local log=$2
+    shift 2
+    signoff run "signoff/$config.toml" "$@" | tee "$log.out"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] && grep -q "^SIGNOFF \(PASS\|PARTIAL\|OPEN\)" "$log.out"
 }
@@ -36,7 +37,7 @@ step model_tests python3 -m unittest discover model
 step cases_current python3 model/make_cases.py --check
 
 # FUNCTION
-step signoff_function signoff_step build/ci/function --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function
+step signoff_function signoff_step vdsp_tile build/ci/function --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function
 
 # FLOW AT FULL SIZE
 step flow make final
@@ -46,8 +47,15 @@ step skew make skew
 step slvt_share make slvt
 step scan_shift make scan-sim
 step xcheck make xcheck
-step signoff_early signoff_step build/ci/early --early build/flow/3_place.def -j 4 --out build/signoff/ci_early
+step signoff_early signoff_step vdsp_tile build/ci/early --early build/flow/3_place.def -j 4 --out build/signoff/ci_early
 step equivalence make equiv
+
+# FUNCTIONAL ECO 1 THROUGH DETAILED ROUTING
+step eco1_layout make eco1
+step eco1_model bash -c "cd build/eco1/src && python3 -m unittest discover model && python3 model/make_cases.py --check"
+step eco1_function signoff_step vdsp_tile_eco1 build/ci/eco1_function --only lock,design,bench -j 4 --out build/signoff/ci_eco1_function
+step eco1_early signoff_step vdsp_tile_eco1 build/ci/eco1_early --early build/eco1/8_eco1.def -j 4 --out build/signoff/ci_eco1_early
+step eco1_equivalence make eco1-equiv
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

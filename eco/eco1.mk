@@ -89,7 +89,7 @@ $(ECO1)/floorplan/1_floorplan.def: $(FLOOR_SCRIPTS) $(ECO1)/0_synth.v
 eco1-checks: $(ECO1)/8_eco1.odb $(ECO1)/floorplan/1_floorplan.def
 	@status=0; \
 	DEF=$(ECO1)/floorplan/1_floorplan.def $(OPENROAD) flow/check_outline.tcl || status=1; \
-	DEF=$(ECO1)/8_eco1.def $(OPENROAD) flow/check_floorplan.tcl || status=1; \
+	DEF=$(ECO1)/8_eco1.unfilled.def $(OPENROAD) flow/check_floorplan.tcl || status=1; \
 	for run in $(SKEW_RUNS); do \
 	    mode=$${run%/*}; corner=$${run#*/}; log=$(ECO1)/skew.$${mode}_$$corner.log; \
 	    DB=$(ECO1)/8_eco1.odb MODE=$$mode CORNER=$$corner $(PNR) flow/skew.tcl >$$log 2>&1 || status=1; \

@@ -22,9 +22,11 @@ unset_dont_use $hold_cells
 
 # PLACEMENT BEFORE THE EDITS
 set before {}
+set status {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isFiller]} continue
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set status [$inst getName] [$inst getPlacementStatus]
 }
 
 remove_fillers
@@ -138,62 +140,54 @@ proc centre_of {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set placed {}
-for {set round 0} {$round < 20 && [dict size $placed] < [llength $added]} {incr round} {
-    foreach inst $added {
-        if {[dict exists $placed [$inst getName]]} continue
-        set xs {}
-        set ys {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour eq $inst} continue
-                set name [$neighbour getName]
-                if {[dict exists $before $name] || [dict exists $placed $name]} {
-                    lassign [centre_of $neighbour] x y
-                    lappend xs $x
-                    lappend ys $y
+proc place_new {cells} {
+    global before placed block
+    for {set round 0} {$round < 20} {incr round} {
+        set left 0
+        foreach inst $cells {
+            if {[dict exists $placed [$inst getName]]} continue
+            set xs {}
+            set ys {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst} continue
+                    set name [$neighbour getName]
+                    if {[dict exists $before $name] || [dict exists $placed $name]} {
+                        lassign [centre_of $neighbour] x y
+                        lappend xs $x
+                        lappend ys $y
+                    }
                 }
             }
+            if {[llength $xs] == 0 && $round < 19} {
+                incr left
+                continue
+            }
+            if {[llength $xs] == 0} {
+                set core [$block getCoreArea]
+                set xs [expr {([$core xMin] + [$core xMax]) / 2}]
+                set ys [expr {([$core yMin] + [$core yMax]) / 2}]
+            }
+            set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+            set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            dict set placed [$inst getName] [list $x $y]
         }
-        if {[llength $xs] == 0 && $round < 19} continue
-        if {[llength $xs] == 0} {
-            set core [$block getCoreArea]
-            set xs [expr {([$core xMin] + [$core xMax]) / 2}]
-            set ys [expr {([$core yMin] + [$core yMax]) / 2}]
-        }
-        set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-        set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        dict set placed [$inst getName] [list $x $y]
+        if {$left == 0} break
     }
 }
 
-set kept {}
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend kept $inst
-    }
-}
-detailed_placement
-set moved_far 0
-set farthest 0.0
-dict for {name start} $placed {
-    set inst [$block findInst $name]
-    lassign [$inst getLocation] x y
-    set distance [expr {(abs($x - [lindex $start 0]) + abs($y - [lindex $start 1])) / double($dbu)}]
-    set farthest [expr {max($farthest, $distance)}]
-    if {$distance > 10.0} { incr moved_far }
-}
-puts [format "eco: new cells legalized, %d moved over 10 um, farthest %.1f um" $moved_far $farthest]
+set placed {}
+place_new $added
 
 # CLOCK
 # A new flop joins the leaf net nearest to it below the clock gate that the new netlist
-# gives it, so it shares that gate's enable and no other.
+# gives it, so it shares that gate's enable and no other. It then moves to the centre of
+# that leaf's flops, so its clock arrives as theirs does; its logic follows it.
 proc leaf_nets {net} {
     set leaves {}
     set work [list $net]
@@ -257,10 +251,42 @@ foreach item $flops {
     }
     set leaf [nearest_net [leaf_nets $root] $inst]
     if {$leaf eq "NULL"} { error "eco: no clock leaf below $source" }
+    lassign [net_sink_centre $leaf $inst] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    dict set placed [$inst getName] [list [expr {int($x)}] [expr {int($y)}]]
     [$inst findITerm CLK] connect $leaf
     eco_touch $leaf
     puts "eco: [$inst getName] clocked by [$leaf getName] below $source"
 }
+
+# The new logic is placed again around the flops' final places.
+set logic {}
+foreach inst $added {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        dict unset placed [$inst getName]
+        lappend logic $inst
+    }
+}
+place_new $logic
+
+set kept {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend kept $inst
+    }
+}
+detailed_placement
+set moved_far 0
+set farthest 0.0
+dict for {name start} $placed {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - [lindex $start 0]) + abs($y - [lindex $start 1])) / double($dbu)}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > 10.0} { incr moved_far }
+}
+puts [format "eco: new cells legalized, %d moved over 10 um, farthest %.1f um" $moved_far $farthest]
 
 # SCAN
 # Each new flop takes the scan enable of its nearest scan flop and is inserted in a core
@@ -467,15 +493,18 @@ puts "eco: [dict size $rerouted] nets routed again after the routed repair"
 detailed_route -output_drc $run/$stage.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 puts "eco: [dict size $touched] nets routed again in all"
 
+# Kept cells return to the status that they had, so the macros stay fixed.
 foreach inst $kept {
     $inst setDoNotTouch 0
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus [dict get $status [$inst getName]]
 }
 foreach net $kept_nets {
     $net setDoNotTouch 0
 }
 
 # FILL AND WRITE
+# The layout without fill is kept for the floorplan check, which reads placed cells only.
+write_def $run/$stage.unfilled.def
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

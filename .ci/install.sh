@@ -2,7 +2,7 @@
 set -euo pipefail
 
 # Debian packages the checks use beyond the machine's EDA tools.
-packages="make python3 coreutils patch"
+packages="make python3 coreutils patch z3"
 missing=""
 for package in $packages; do
     if ! dpkg -s "$package" >/dev/null 2>&1; then

@@ -14,8 +14,12 @@ Its behaviour at the ports is specified in the interface note
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed tile to ``build/handoff``,
-starting from the routed database of ``make final``, and checks them.
+``make handoff`` writes the views of a routed layout to ``build/handoff`` and
+checks them. For release 1.1, ``make release`` takes the layout of ECO 1
+(``build/eco1/8_eco1``), which is the release 1.0 layout with the SAT
+register cut in. Its pins are those of release 1.0, compared shape by shape
+in the release run, so a top that placed release 1.0 takes release 1.1
+without a change.
 
 .. list-table::
    :header-rows: 1
@@ -312,23 +316,97 @@ its inverted output, so ``scan_out[c]`` shows ``scan_in[c]`` delayed by the
 chain's length and inverted when that length is odd. The order of the flops
 in each chain is in the netlist, from ``scan_in[c]`` along the SI pins.
 
+The table gives the chains of the release 1.1 layout, which is the release
+1.0 layout with the 37 flops of ECO 1 added. The ECO put each new flop into
+the core-clock chain of its nearest scan flop, right after it, and never
+into chain 15. Chains 5, 9 and 10 changed their inversion.
+
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Clock
-     - Flops each
-     - ``scan_out`` against ``scan_in``
-   * - 0, 3, 6, 9, 12
+     - Flops in 1.0
+     - Flops in 1.1
+     - ``scan_out`` against ``scan_in`` in 1.1
+   * - 0
      - ``clk``
      - 1,203
+     - 1,203
      - inverted
-   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+   * - 1
      - ``clk``
+     - 1,204
+     - 1,212
+     - not inverted
+   * - 2
+     - ``clk``
+     - 1,204
+     - 1,204
+     - not inverted
+   * - 3
+     - ``clk``
+     - 1,203
+     - 1,203
+     - inverted
+   * - 4
+     - ``clk``
+     - 1,204
+     - 1,204
+     - not inverted
+   * - 5
+     - ``clk``
+     - 1,204
+     - 1,205
+     - inverted
+   * - 6
+     - ``clk``
+     - 1,203
+     - 1,205
+     - inverted
+   * - 7
+     - ``clk``
+     - 1,204
+     - 1,206
+     - not inverted
+   * - 8
+     - ``clk``
+     - 1,204
+     - 1,216
+     - not inverted
+   * - 9
+     - ``clk``
+     - 1,203
+     - 1,206
+     - not inverted
+   * - 10
+     - ``clk``
+     - 1,204
+     - 1,209
+     - inverted
+   * - 11
+     - ``clk``
+     - 1,204
+     - 1,206
+     - not inverted
+   * - 12
+     - ``clk``
+     - 1,203
+     - 1,203
+     - inverted
+   * - 13
+     - ``clk``
+     - 1,204
+     - 1,206
+     - not inverted
+   * - 14
+     - ``clk``
+     - 1,204
      - 1,204
      - not inverted
    * - 15
      - ``hclk``
+     - 82
      - 82
      - not inverted
 
@@ -336,7 +414,7 @@ in each chain is in the netlist, from ``scan_in[c]`` along the SI pins.
 
 #. In functional operation ``scan_en`` is held low.
 #. To load a pattern, ``scan_en`` is raised, which also opens every clock
-   gate. Both clocks then shift at 100 MHz, 1,204 edges for a full load.
+   gate. Both clocks then shift at 100 MHz, 1,216 edges for a full load.
 #. For the capture, ``scan_en`` is lowered and the capture edges are
    applied with the clock gates following their enables.
 #. ``scan_en`` is raised again to unload the result while the next pattern
@@ -345,8 +423,8 @@ in each chain is in the netlist, from ``scan_in[c]`` along the SI pins.
 Both sets of constraints fix ``scan_en`` by case analysis, so its own path
 to the scan flops and clock gates is not timed in either mode. The test
 program should therefore change it only while both clocks are stopped. The
-scan-shift simulation (``tests/scan``) passes on the routed netlist with the
-chain lengths above.
+scan-shift simulation (``tests/scan``) passes on the routed netlists of both
+releases with the chain lengths above.
 
 Power and IR drop
 -----------------

@@ -1,5 +1,53 @@
-Gilthead-VDSP tile release 1.0
-==============================
+Gilthead-VDSP tile release notes
+================================
+
+Release 1.1
+-----------
+
+Release 1.1 adds the saturation status register SAT to release 1.0 as a
+functional ECO. The equalizer software reads SAT to learn which elements of
+its readouts clipped, so that it can rescale its weights before the next
+block. Nothing else of the tile's behaviour changes. The release run and its
+figures are recorded in the run record *Release 1.1*, and the ECO in the run
+record *ECO 1*.
+
+Changes from release 1.0:
+
+* SAT at AHB offset 0x0A8: read, write one to clear, reset by ``rst_n``
+  only. Bit e is set by a readout whose element e left the 16-bit range after
+  the shift and the rounding, whether or not ``CTRL.sat_en`` clamps it. The
+  interface note (*Gilthead-VDSP tile interface*, Saturation status) gives
+  the slots that a clearing write covers. 0x0A8 no longer gets ERROR; 0x0AC
+  still does.
+* The layout is the release 1.0 layout with the change cut in: 1,728 cells
+  added (37 of them flops), 101 removed, and 4,102 nets routed again. No
+  cell of release 1.0 moved, and the ports, pins, outline, clock tree and the
+  power straps on M8 and M9 are unchanged, as the sign-off's frozen check
+  shows against the release 1.0 layout.
+* The 37 new flops are scan flops in the core-clock chains. Chain lengths
+  changed, and chains 5, 9 and 10 changed their inversion (*Gilthead-VDSP
+  tile integration notes*, Scan).
+* The hand-off adds timing models of the shift mode at SS and FF
+  (``vdsp_tile_shift_SS.lib``, ``vdsp_tile_shift_FF.lib``). A timer session
+  reads one model of the tile, for its mode and corner.
+* The abstract's pins equal those of release 1.0, shape for shape.
+
+The RTL, scripts and layout of release 1.0 are unchanged, and ``make`` still
+builds them. The ECO's patches and scripts are in ``eco/``.
+
+Weak points of release 1.1 beyond those below:
+
+* A clearing write and a readout's set never meet in one cycle, because a
+  write is applied only in a stall cycle. The register gives the set
+  priority, but no test can reach that case, so a design in which the clear
+  won would pass the bench.
+* The ECO's edit step finds changed logic by random simulation and proves
+  each reuse of an existing net with a solver. Only the registers of the
+  units that the patch touches are proved unchanged; the sign-off's
+  equivalence check and the proof against the patched RTL cover the rest.
+
+Release 1.0
+-----------
 
 Release 1.0 hands the ``vdsp_tile`` to chip integration as a production
 block. It is the 8-lane tile closed as one flat level on ASAP7 at 1.05 GHz,
@@ -9,7 +57,7 @@ command. The release run and its figures are recorded in the run record
 *Release 1.0*.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +102,7 @@ power and IR drop. The behaviour at the ports is in the interface note
 (*Gilthead-VDSP tile interface*).
 
 Weak points
------------
+~~~~~~~~~~~
 
 * The macro has a typical-only Liberty view. Every SRAM path is timed on it
   with a 10% derate, and the macros' power is the 2.5 mW a macro that the
@@ -70,5 +118,5 @@ Weak points
   derate, and the models are compared with the netlist in a timer other than
   the one that wrote them. Over whole buses they are up to 14 ps pessimistic
   and up to 4.2 ps optimistic on the hold of some ``smp_data`` bits.
-* There is a timing model of the functional mode only.
+* There is a timing model of the functional mode only (added in 1.1).
 * The 4-lane build saves 12% of the cells, not the 40% first estimated.

@@ -21,3 +21,25 @@ vdsp_tile,setup_slack_ns,0.025901
 vdsp_tile,synth_cells,76677
 vdsp_tile,timed_endpoints,78276
 vdsp_tile,wire_length_um,1.11189e+06
+vdsp_tile_eco1,bench_cycles,633
+vdsp_tile_eco1,bench_idle_end_ns,1409
+vdsp_tile_eco1,bench_idle_start_ns,934
+vdsp_tile_eco1,bench_lanes,8
+vdsp_tile_eco1,bench_load_end_ns,805
+vdsp_tile_eco1,bench_load_start_ns,326
+vdsp_tile_eco1,bench_mvp_cycles,8
+vdsp_tile_eco1,bench_vload_latency,4
+vdsp_tile_eco1,cell_area_um2,16364.6
+vdsp_tile_eco1,core_area_um2,57158.7
+vdsp_tile_eco1,die_area_um2,59261.1
+vdsp_tile_eco1,excepted_endpoints,3044
+vdsp_tile_eco1,exceptions,10
+vdsp_tile_eco1,hold_slack_ns,0.0055
+vdsp_tile_eco1,lane_mac_cycles_ratio,1
+vdsp_tile_eco1,max_delays_ns,10.952
+vdsp_tile_eco1,period_ns,0.952
+vdsp_tile_eco1,power_mw,140.037
+vdsp_tile_eco1,setup_slack_ns,0.025208
+vdsp_tile_eco1,synth_cells,77139
+vdsp_tile_eco1,timed_endpoints,78424
+vdsp_tile_eco1,wire_length_um,1.1366e+06

@@ -139,5 +139,39 @@ router's violation count, and area the die.
      - 59,261
      - ``release.rst``
 
-``signoff.csv`` holds the main figures of the last whole run, written by the
-sign-off command with ``--record``.
+   * - eco1 whole1: ECO 1 layout, first whole sign-off
+     - ``19a9270`` (working copy)
+     - whole sign-off of ``vdsp_tile_eco1``, SIGNOFF PASS; floorplan check
+       failed (macros no longer FIXED), skew 38.8 ps at SS
+     - +25.9
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 59,261
+     - ``eco1.rst``
+
+   * - eco1 whole2: ECO 1 layout, recorded
+     - ``7f141e6``
+     - whole sign-off of ``vdsp_tile_eco1`` with ``--record``, SIGNOFF PASS
+     - +25.2
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 59,261
+     - ``eco1.rst``
+
+   * - CI, clean checkout
+     - ``5610db0``
+     - ``make ci``, 17 of 17 steps, ECO 1 through detailed routing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 59,261
+     - ``eco1.rst``
+
+``signoff.csv`` holds the main figures of the last whole run of each
+configuration, written by the sign-off command with ``--record``.

@@ -13,39 +13,41 @@ release.
 
 ![Placed tile: vector banks west, matrix banks east, lanes in the centre](doc/layout.png)
 
-**Release 1.0, signed off.** `make release` on a clean checkout of commit
-`e79cf84`, with an empty home folder and 8 threads, rebuilt the layout, ran
-the whole sign-off with the release bars and gave SIGNOFF PASS with nothing
-open, passed every one of the project's own checks (outline and floorplan,
-skew, SLVT share, scan shift, the four-state start and the idle power
-ratio), and built every hand-off view with its checks passing. The figures
-below are from that run (release1), whose layout is the same, byte for byte,
-as that of closure1, which gave the figures of full3. The RTL is frozen at commit `75e16a0`. There
-is no `signoff/pending` file, since nothing is open. The release notes are in
+**Release 1.1: release 1.0 with the SAT register added by ECO 1.** The
+ECO's layout (`vdsp_tile_eco1`) gave SIGNOFF PASS with 29 checks passed in the
+recorded whole run whole2 (layout of commit `7f141e6`, record in `5610db0`),
+and release 1.0's layout (`vdsp_tile`) is unchanged and signed off as before.
+CI (`make ci`, 17 steps, the ECO through detailed routing) passed on a clean
+clone of `5610db0`. The release run (`make release` on a clean clone of `5610db0`) had not finished when this was written, so release 1.1 rests on whole2 and CI until the release record says otherwise. The figures below are from whole2 and
+release1. The RTL of release 1.0 is frozen at commit `75e16a0`; the ECO's
+changes are patches in [eco/eco1](eco/eco1). There is no `signoff/pending`
+file, since nothing is open. The release notes are in
 [doc/release.rst](doc/release.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst), and the runs in
-[runs/](runs/README.rst).
+[runs/](runs/README.rst), the ECO in [runs/eco1.rst](runs/eco1.rst).
 
 ## Targets
 
-| Target | Required | Measured in release1 |
-|---|---|---|
-| Core clock, setup | 952 ps at SS, 0.63 V, 100 C | +25.9 ps slack |
-| Hold, every mode and corner | 0 ps or more | +5.1 ps worst (FF) |
-| Throughput, `mvp_cycles * lanes / 64` | 1.0 at most | 1.0 (8 cycles a product, 8 lanes) |
-| Vector load latency | 4 cycles at most | 4 |
-| Reference cycle counts | equal to the model | equal in all 15 kernel cases |
-| Core-clock skew | 60 ps at most | 24.9 ps SS, 21.2 ps FF (`make skew`); 22.8 ps by sign-off |
-| SLVT share of instances | 35% at most | 12.0% (`make slvt`) |
-| Static IR drop, each rail | 3% at most | 0.93% (estimate) |
-| Idle over full-load cell power | 15% at most | 11.1% (4.71 mW over 42.62 mW, `make idle-power`) |
-| Starting utilization | 63% | 63.1% of the fixed core (`make check`); 65.4% placed |
-| Outline | about 1.3:1, wider than tall; die at most 59,262 um2 | 277.128 x 213.840 um, 59,261 um2 (1.30:1) |
-| Port budgets | 430 ps streams, 380 ps bundles, 1.25 ns AHB | met in sign-off (`sdc`, `slack`) |
-| Router and DRC violations | 0 | 0 and 0 (stock markers of the kit's deck not judged) |
-| Cells | about 80,000 planned, 120,000 at most | 76,677 after synthesis, 76,530 without buffers and ties |
-| Coverage, lines and branches | 90% | 100% and 97.9% |
-| Mutants caught, all and control | 85%, 70% | 30 of 30, 20 of 20 |
+| Target | Required | Release 1.0 (release1) | Release 1.1 (whole2) |
+|---|---|---|---|
+| Core clock, setup | 952 ps at SS, 0.63 V, 100 C | +25.9 ps slack | +25.2 ps slack |
+| Hold, every mode and corner | 0 ps or more | +5.1 ps worst (FF) | +5.5 ps worst (FF) |
+| Throughput, `mvp_cycles * lanes / 64` | 1.0 at most | 1.0 | 1.0 |
+| Vector load latency | 4 cycles at most | 4 | 4 |
+| Reference cycle counts | equal to the model | equal in all 15 kernel cases | equal in all 15, at 8 and 4 lanes |
+| Core-clock skew | 60 ps at most | 24.9 ps SS, 21.2 ps FF (`make skew`) | 27.9 ps SS (`make eco1-checks`); 22.8 ps by sign-off |
+| SLVT share of instances | 35% at most | 12.0% | 11.9% (whole1 layout) |
+| Static IR drop, each rail | 3% at most | 0.93% (estimate) | 0.93% (estimate) |
+| Idle over full-load cell power | 15% at most | 11.1% | 11.0% (whole1 layout) |
+| Starting utilization | 63% | 63.1% of the fixed core | 63.3% of the fixed core |
+| Outline | about 1.3:1; die at most 59,262 um2 | 277.128 x 213.840 um, 59,261 um2 | unchanged (frozen) |
+| Port budgets | 430 ps streams, 380 ps bundles, 1.25 ns AHB | met (`sdc`, `slack`) | met |
+| Router and DRC violations | 0 | 0 and 0 | 0 and 0 |
+| Cells | about 80,000 planned, 120,000 at most | 76,677 after synthesis | 77,139 after synthesis |
+| Coverage, lines and branches | 90% | 100% and 97.9% | 100% and 97.9% |
+| Mutants caught, all and control | 85%, 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| ECO cells added | at most 4,500 (estimate 4,096) | n/a | 1,740 |
+| ECO nets routed again | at most 5,700 (estimate 5,113) | n/a | 4,150 |
 
 Figures that touch the macros (SRAM paths, power, IR drop) rest on the
 macro's typical-only view and are estimates.
@@ -55,21 +57,26 @@ What is open or weaker than it looks:
 * The macro has a typical-only view. SRAM paths are timed on it with a 10%
   derate, and its power is the plan's 2.5 mW a macro, so timing through the
   macros, power and IR drop are estimates.
-* Skew is held to the spread of the arrivals at one corner (24.9 ps at SS).
-  The window from the earliest early to the latest late arrival, which adds
-  the 5% derates of the whole insertion delay, is 64.6 ps at SS. The plan
-  gives the reason (Clocks and resets).
+* Skew is held to the spread of the arrivals at one corner (27.9 ps at SS in
+  1.1). The window from the earliest early to the latest late arrival, which
+  adds the 5% derates of the whole insertion delay, is 67.5 ps at SS. The
+  plan gives the reason (Clocks and resets).
 * `scan_en` is held by case analysis in both modes, so its own paths to the
   scan flops and clock gates are not timed. The test program must change it
   only while the clocks are stopped.
 * The testbench checks the bank clock gates and chip enables at the macros,
   but cannot see the lane, register-file and control root gates, which only
   the idle power ratio measures, and never drives `scan_en` high.
+* A SAT clear and a set never meet in one cycle, so the set's priority is
+  proved by equivalence but reached by no bench run.
+* The ECO's edit step proves reused nets and the registers of the three
+  changed units; the other registers rest on random signatures, with the
+  sign-off equivalence check and the proof against the patched RTL behind
+  them.
 * The hand-off timing models and constraints carry no on-chip variation
-  derate, there is no model of the shift mode, and the models were compared
-  with the netlist in the open timer only. Over whole buses they are up to
-  14 ps pessimistic and up to 4.2 ps optimistic on the hold of some
-  `smp_data` bits.
+  derate, and the models were compared with the netlist in the open timer
+  only. Over whole buses they are up to 14 ps pessimistic and up to 4.2 ps
+  optimistic on the hold of some `smp_data` bits (release 1.0 views).
 * The 4-lane build saves 12% of the cells, not the 40% estimated, because it
   keeps all eight logical lanes' state.
 
@@ -84,18 +91,26 @@ It runs the model's unit tests and the case check, the sign-off command's
 size through detailed routing to GDS, the floorplan and flow checks, the
 early sign-off run on the placed layout, the equivalence proof of the final
 netlist against the RTL, and the skew, SLVT, scan-shift and four-state
-checks. It ends with a line `N passed, N failed`.
+checks. For ECO 1 it builds the patched copy, its synthesis, edits and
+layout through detailed routing and GDS, runs the patched model's tests, the
+`lock`, `design` and `bench` checks of `vdsp_tile_eco1`, its early run and
+the equivalence proof of the ECO netlist against the patched RTL. The ECO's
+coverage, mutants, gate-level runs and the rest of its sign-off, and its
+project checks, are left to `make signoff`. It ends with a line
+`N passed, N failed`.
 
 Other targets:
 
 | Target | Does |
 |---|---|
 | `make final` | release set-up, synthesis, floorplan, scan, placement, clock tree, routing and GDS under `build/flow` |
-| `make eco` | the scripted ECO stage on the routed database |
-| `make signoff` | every stage from a clean checkout, then the whole sign-off run and the project's own checks |
-| `make release` | `make signoff` with the release bars, then `make handoff` |
+| `make eco` | release 1.0's timing ECO stage on the routed database (not used by the releases) |
+| `make eco1` | ECO 1: patched copy, synthesis, edits and the ECO layout under `build/eco1` |
+| `make eco1-checks`, `make eco1-equiv`, `make eco1-bench` | the project's checks, the equivalence proof and the bench on ECO 1 |
+| `make signoff` | every stage of 1.0 and ECO 1 from a clean checkout, the whole sign-off of both configurations and the project's own checks on both layouts |
+| `make release` | `make signoff` with the release bars, then `make handoff` of the ECO layout and the comparison of its pins with 1.0's |
 | `make idle-power` | the two power windows and the idle ratio |
-| `make handoff` | GDS, LEF abstract, Liberty for SS, TT and FF, one SPEF, netlist, stand-alone SDC for each mode and corner, clock insertion delays and the set-up script under `build/handoff`, with their checks |
+| `make handoff` | GDS, LEF abstract, Liberty for SS, TT and FF and for the shift mode at SS and FF, one SPEF, netlist, stand-alone SDC for each mode and corner, clock insertion delays and the set-up script under `build/handoff`, with their checks |
 | `make doc-pins` | the pin table of the integration notes, from the hand-off abstract |
 | `tests/run_bench.sh` | every bench run in the simulator and in Verilator |
 | `make bench-lanes4` | the bench at `LANES = 4` |
@@ -112,6 +127,7 @@ run-time views, without the withdrawn 256x256 memory, under `build/kit`.
 | Folder | Content |
 |---|---|
 | `doc/` | the plan, the interface specification, the design review table, the integration notes and the release notes |
+| `eco/` | the ECO's patches, edit step, layout script and make rules |
 | `rtl/` | the tile RTL, one module per file |
 | `model/` | the reference model, which writes `tests/cases/` |
 | `tests/` | testbench, cases, cell models, scan-shift, four-state and power checks |

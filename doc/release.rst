@@ -19,8 +19,8 @@ Changes from release 1.0:
   interface note (*Gilthead-VDSP tile interface*, Saturation status) gives
   the slots that a clearing write covers. 0x0A8 no longer gets ERROR; 0x0AC
   still does.
-* The layout is the release 1.0 layout with the change cut in: 1,728 cells
-  added (37 of them flops), 101 removed, and 4,102 nets routed again. No
+* The layout is the release 1.0 layout with the change cut in: 1,740 cells
+  added (37 of them flops), 101 removed, and 4,150 nets routed again. No
   cell of release 1.0 moved, and the ports, pins, outline, clock tree and the
   power straps on M8 and M9 are unchanged, as the sign-off's frozen check
   shows against the release 1.0 layout.

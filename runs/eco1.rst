@@ -122,6 +122,31 @@ the 37 added flops. Equivalence of the ECO netlist with the patched
 synthesis passes in sign-off, and ``make eco1-equiv`` proves it equal to the
 patched RTL with ``scan_en`` held low (31 s).
 
+Unchanged behaviour
+-------------------
+
+The patched bench (``tests/run_bench.sh sim`` in ``build/eco1/src``) passes
+all 12 runs at 8 lanes and at 4 lanes, the new ``saturation`` run included.
+Its ``FIGURE`` lines equal those of the release 1.0 bench line for line
+(``vload_latency 4``, ``mvp_cycles 8``, ``lanes 8``, ``cycles 633``, and the
+load and idle windows), so the load latency and the throughput goal
+(``lane_mac_cycles_ratio`` 1 in whole2) are unchanged. The ``kernels`` run
+prints the cycle count of each of the 15 cases against the model's, and its
+lines are the same before and after the patch, at 8 lanes and at 4:
+
+.. code-block:: text
+
+   case mvp: 632 bundles, 64 results, 633 cycles (reference 633)
+   case conflict: 133 bundles, 16 results, 145 cycles (reference 145)
+   case latency_gaps: 81 bundles, 6 results, 95 cycles (reference 95)
+
+On the ECO layout, ``make eco1-checks`` runs the project's own checks: the
+outline check on a floorplan of the patched netlist (63.3% starting
+utilization), the floorplan check on the layout without fill, skew (27.9 ps
+at SS), the SLVT share, scan shift through all 16 chains with their new
+lengths, the four-state start on the patched RTL and netlist, and the idle
+power ratio.
+
 Run time
 --------
 

@@ -85,3 +85,33 @@ Not checked in full
   plan. Power and IR drop are estimates.
 * Paths through the macros are timed on the typical-only view with a 10%
   derate and are estimates.
+
+Release 1.1 (release11)
+=======================
+
+``make release`` ran on a fresh clone of commit ``5610db0`` beside the
+locked limits, with an empty home folder and 8 threads. It rebuilt release
+1.0 and ECO 1 from the checkout, ran the whole sign-off of both
+configurations with ``--release``, the project's checks on both layouts,
+the ECO's equivalence proof, ``make handoff`` on the ECO layout and the pin
+comparison with release 1.0's abstract. Every step passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS vdsp_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vdsp_tile_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   outline check: starting utilization 63.3% (cells 13684 um2 with scan twins, macros 22472 um2, core 57158.7 um2)
+   floorplan check: passed on build/eco1/8_eco1.unfilled.def (utilization 68.5%, centre 68.2%, 18174 flops in 16 chains)
+   skew func SS: 18124 sinks, spread of the late arrivals 27.9 ps, of the early ones 21.0 ps, skew 27.9 ps (limit 60.0)
+   skew func FF: 18124 sinks, spread of the late arrivals 21.4 ps, of the early ones 19.6 ps, skew 21.4 ps (limit 60.0)
+   slvt: 13173 of 110460 instances are SLVT (11.9%, limit 35.0%), 130025 fill, decap and tap cells left out
+   scan-sim: PASS
+   xcheck: PASS
+   idle-power: cell power 4.718 mW idle, 42.740 mW at full load, ratio 11.0% (limit 15%): PASS
+   equiv: build/eco1/8_eco1.v exit 0
+   compare-pins: PASS 798 pins with 876 shapes equal in build/handoff_1.0/vdsp_tile.lef and build/handoff/vdsp_tile.lef
+
+The release 1.0 checks gave the release1 figures again. The ECO layout's DEF
+is the same, byte for byte, as that of whole2, whose figures are in the ECO
+record. The integration notes' clock insertion and power tables still give
+the release 1.0 views; they were not renewed from the 1.1 hand-off.

@@ -18,7 +18,7 @@ ECO's layout (`vdsp_tile_eco1`) gave SIGNOFF PASS with 29 checks passed in the
 recorded whole run whole2 (layout of commit `7f141e6`, record in `5610db0`),
 and release 1.0's layout (`vdsp_tile`) is unchanged and signed off as before.
 CI (`make ci`, 17 steps, the ECO through detailed routing) passed on a clean
-clone of `5610db0`. The release run (`make release` on a clean clone of `5610db0`) had not finished when this was written, so release 1.1 rests on whole2 and CI until the release record says otherwise. The figures below are from whole2 and
+clone of `5610db0`. `make release` on a clean clone of `5610db0`, with an empty home folder and 8 threads (release11), gave SIGNOFF PASS for `vdsp_tile` (29 passed) and for `vdsp_tile_eco1` (30 passed, record included) with the release bars, passed every project check on both layouts and the ECO's equivalence proof, built the hand-off views of the ECO layout with their checks passing, and found its 798 pins equal, shape for shape, to release 1.0's. The figures below are from whole2 and
 release1. The RTL of release 1.0 is frozen at commit `75e16a0`; the ECO's
 changes are patches in [eco/eco1](eco/eco1). There is no `signoff/pending`
 file, since nothing is open. The release notes are in
@@ -35,10 +35,10 @@ file, since nothing is open. The release notes are in
 | Throughput, `mvp_cycles * lanes / 64` | 1.0 at most | 1.0 | 1.0 |
 | Vector load latency | 4 cycles at most | 4 | 4 |
 | Reference cycle counts | equal to the model | equal in all 15 kernel cases | equal in all 15, at 8 and 4 lanes |
-| Core-clock skew | 60 ps at most | 24.9 ps SS, 21.2 ps FF (`make skew`) | 27.9 ps SS (`make eco1-checks`); 22.8 ps by sign-off |
-| SLVT share of instances | 35% at most | 12.0% | 11.9% (whole1 layout) |
+| Core-clock skew | 60 ps at most | 24.9 ps SS, 21.2 ps FF (`make skew`) | 27.9 ps SS, 21.4 ps FF (`make eco1-checks`); 22.8 ps by sign-off |
+| SLVT share of instances | 35% at most | 12.0% | 11.9% |
 | Static IR drop, each rail | 3% at most | 0.93% (estimate) | 0.93% (estimate) |
-| Idle over full-load cell power | 15% at most | 11.1% | 11.0% (whole1 layout) |
+| Idle over full-load cell power | 15% at most | 11.1% | 11.0% (4.718 over 42.740 mW) |
 | Starting utilization | 63% | 63.1% of the fixed core | 63.3% of the fixed core |
 | Outline | about 1.3:1; die at most 59,262 um2 | 277.128 x 213.840 um, 59,261 um2 | unchanged (frozen) |
 | Port budgets | 430 ps streams, 380 ps bundles, 1.25 ns AHB | met (`sdc`, `slack`) | met |

@@ -8,8 +8,30 @@ pattern=${2:-.}
 lanes=${LANES:-8}
 build=build/tb
 top=vdsp_tile_tb
-period=0.952
 export TMPDIR=/tmp
+
+# CORE CLOCK
+# The period is the first clock's in the design file, as the sign-off bench takes it, so a
+# grade with its own design file runs at its own period.
+period=$(python3 - <<'PYTHON'
+import json
+import sys
+
+try:
+    design = json.load(open("design.json"))
+except (OSError, ValueError) as error:
+    sys.exit(f"run_bench: design.json can't be read: {error}")
+clocks = design.get("clocks") if isinstance(design, dict) else None
+clock = clocks[0] if isinstance(clocks, list) and clocks and isinstance(clocks[0], dict) else {}
+period = clock.get("period_ns")
+if clock.get("port") != "clk":
+    sys.exit("run_bench: the first clock of design.json is not clk")
+if isinstance(period, bool) or not isinstance(period, (int, float)) or period <= 0:
+    sys.exit("run_bench: design.json gives clk no period_ns")
+print(period)
+PYTHON
+) || exit 1
+echo "run_bench: core clock $period ns (design.json)"
 
 # The tile's parameter is set for a build of the simulator alone, by a defparam in a second
 # top under build/, so the sources and design.json keep the built size.
@@ -93,13 +115,16 @@ while read -r run; do
     if [ "$mode" != verilator ]; then
         log="$build/logs/$name.sim.log"
         # shellcheck disable=SC2086
-        tools/sim.sh "$build/bench.f" "$top" "$build/sim" $run +period_ns=$period >"$log" 2>&1 || true
+        status=0
+        tools/sim.sh "$build/bench.f" "$top" "$build/sim" $run +period_ns=$period >"$log" 2>&1 || status=$?
         last=$(grep -v '^- ' "$log" | tail -1)
-        if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+        # A failed assertion or $error ends the simulator with a non-zero status, even where
+        # the bench goes on to print its verdict.
+        if [ "$status" = 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
             echo "pass  simulator  $name"
             if [ "$mode" = sim ]; then grep "^FIGURE" "$log" || true; fi
         else
-            echo "FAIL  simulator  $name: $last"
+            echo "FAIL  simulator  $name (exit $status): $last"
             failed=1
         fi
     fi

@@ -314,15 +314,16 @@ idle-power:
 	python3 tests/power/idle_ratio.py --load build/signoff/power_load/report.json --idle build/signoff/power_idle/report.json
 
 # SIGN-OFF
-# Every stage of release 1.0 and of ECO 1 from the checked-out files, the whole sign-off run
-# of each, then the project's own checks on both layouts.
+# Every stage of release 1.0, of ECO 1 and of the speed grade G115 from the checked-out
+# files, the whole sign-off run of each, then the project's own checks on the three layouts.
 .PHONY: signoff release
-signoff: final eco1
+signoff: final eco1 g115
 	signoff/run_all.sh
 
-# A release run: the same with the release bars, then the hand-off views of the ECO layout,
-# and its abstract's pins compared with those of the release 1.0 layout.
-release: final eco1
+# A release run: the same with the release bars, then the hand-off views of both grades, the
+# ECO layout's at 1.05 GHz and the G115 layout's at 1.15 GHz. The abstract of release 1.1 is
+# compared with that of release 1.0, and the grade's with that of release 1.1.
+release: final eco1 g115
 	SIGNOFF_FLAGS=--release signoff/run_all.sh
 	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(ECO1)/8_eco1
 	rm -rf build/handoff_1.0
@@ -330,6 +331,9 @@ release: final eco1
 	LAYOUT=$(RUN)/7_final CORNER=SS CORNERS=SS OUT=build/handoff_1.0 SPEF=build/handoff_1.0/vdsp_tile.spef \
 	    $(PNR) flow/handoff_parasitics.tcl >build/handoff_1.0/abstract.log 2>&1 || (tail -20 build/handoff_1.0/abstract.log; exit 1)
 	python3 flow/compare_pins.py --lef build/handoff_1.0/$(TOP).lef $(HANDOFF)/$(TOP).lef
+	$(MAKE) --no-print-directory g115-handoff
+	$(MAKE) --no-print-directory g115-flow-check G115_HANDOFF=$(G115_HANDOFF_DIR)
+	python3 flow/compare_pins.py --lef $(HANDOFF)/$(TOP).lef $(G115_HANDOFF_DIR)/$(TOP).lef
 
 # CONTINUOUS INTEGRATION
 # Every step of a landing's check, with one summary line at the end.
@@ -344,3 +348,4 @@ FORCE:
 
 # Functional ECOs on the release 1.0 layout.
 include eco/eco1.mk
+include g115/g115.mk

@@ -57,6 +57,15 @@ step eco1_function signoff_step vdsp_tile_eco1 build/ci/eco1_function --only loc
 step eco1_early signoff_step vdsp_tile_eco1 build/ci/eco1_early --early build/eco1/8_eco1.def -j 4 --out build/signoff/ci_eco1_early
 step eco1_equivalence make eco1-equiv
 
+# SPEED GRADE G115 THROUGH DETAILED ROUTING
+step g115_layout make g115
+step g115_flow_check make g115-flow-check
+step g115_flow_check_bad_log make g115-flow-check-bad-log
+step g115_function signoff_step vdsp_tile_g115 build/ci/g115_function --only lock,design,bench -j 4 --out build/signoff/ci_g115_function
+step g115_early signoff_step vdsp_tile_g115 build/ci/g115_early --early build/g115/flow/3_place.def -j 4 --out build/signoff/ci_g115_early
+step g115_equivalence make g115-equiv
+step g115_buffer_proof make g115-buffer-proof
+
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

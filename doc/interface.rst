@@ -548,6 +548,14 @@ Minimum reset lengths:
   two fabric cycles at worst phase so that the fabric side sees it, and the
   request of an aborted access must have returned low and passed the core's
   synchronizer: about 1 + 7.5 + 2.5 + 2.9 ns, or 15 core cycles.
+  The sum holds four core cycles (Tc) and four fabric cycles (Tf), so in the
+  speed grade G115 (Tc = 869 ps) it is 13.5 ns, or 15.5 core cycles, and 16
+  cycles (13.9 ns) still cover it. Traced through the RTL, the flag is high
+  for the N cycles of the reset and the core takes its first decision one
+  edge later, so (N + 1) Tc must cover 3 Tf for the fabric side to end the
+  aborted access and 3 Tc for the core to see its request low. That bound is
+  N of at least 3 Tf / Tc + 2, which is 10.6 cycles at 869 ps. The minimum
+  stays 16 core cycles in both grades.
 * ``hresetn``: 8 fabric cycles. The core must see the request fall (3 core
   cycles) and the acknowledge must fall and pass the fabric synchronizer (3
   fabric cycles).

@@ -26,11 +26,12 @@ CONSTRAINTS = constraints/func.sdc constraints/shift.sdc
     early power_sources clean FORCE
 all: final picture check
 
-# Each stage records the content of its inputs, and runs again only when that changes.
+# Each stage records the content of its inputs, and runs again only when that changes. The
+# scratch file is the shell's own, since CI runs two makes side by side.
 define inputs_hash
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum >$@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) | sha256sum >$@.new.$$$$; \
+	    if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # KIT

@@ -32,6 +32,29 @@ signoff_step() {
     [ "$status" -eq 0 ] && grep -q "^SIGNOFF \(PASS\|PARTIAL\|OPEN\)" "$log.out"
 }
 
+# KIT
+# Built once, ahead of the two makes that then run side by side.
+step kit make kit
+
+# SPEED GRADE G115 THROUGH DETAILED ROUTING
+# The grade runs beside the release 1.0 and ECO 1 steps and reports its steps when both are
+# done. Each flow keeps the eight threads of the release runs, since a layout repeats
+# exactly only at the same thread count.
+(
+    passed=0
+    failed=0
+    failures=""
+    step g115_layout make g115 THREADS=8
+    step g115_flow_check make g115-flow-check THREADS=8
+    step g115_flow_check_bad_log make g115-flow-check-bad-log
+    step g115_function signoff_step vdsp_tile_g115 build/ci/g115_function --only lock,design,bench -j 4 --out build/signoff/ci_g115_function
+    step g115_early signoff_step vdsp_tile_g115 build/ci/g115_early --early build/g115/flow/3_place.def -j 4 --out build/signoff/ci_g115_early
+    step g115_equivalence make g115-equiv
+    step g115_buffer_proof make g115-buffer-proof
+    echo "$passed $failed$failures" >build/ci/g115.summary
+) >build/ci/g115.out 2>&1 &
+grade=$!
+
 # MODEL AND CASES
 step model_tests python3 -m unittest discover model
 step cases_current python3 model/make_cases.py --check
@@ -57,14 +80,18 @@ step eco1_function signoff_step vdsp_tile_eco1 build/ci/eco1_function --only loc
 step eco1_early signoff_step vdsp_tile_eco1 build/ci/eco1_early --early build/eco1/8_eco1.def -j 4 --out build/signoff/ci_eco1_early
 step eco1_equivalence make eco1-equiv
 
-# SPEED GRADE G115 THROUGH DETAILED ROUTING
-step g115_layout make g115
-step g115_flow_check make g115-flow-check
-step g115_flow_check_bad_log make g115-flow-check-bad-log
-step g115_function signoff_step vdsp_tile_g115 build/ci/g115_function --only lock,design,bench -j 4 --out build/signoff/ci_g115_function
-step g115_early signoff_step vdsp_tile_g115 build/ci/g115_early --early build/g115/flow/3_place.def -j 4 --out build/signoff/ci_g115_early
-step g115_equivalence make g115-equiv
-step g115_buffer_proof make g115-buffer-proof
+# GRADE RESULTS
+wait $grade
+cat build/ci/g115.out
+if read -r grade_passed grade_failed grade_failures <build/ci/g115.summary; then
+    passed=$((passed + grade_passed))
+    failed=$((failed + grade_failed))
+    failures="$failures${grade_failures:+ $grade_failures}"
+else
+    failed=$((failed + 1))
+    failures="$failures g115_summary"
+    echo "FAIL  g115_summary (the grade's steps left no summary)"
+fi
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -70,6 +70,18 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
+# PLACEMENT REGIONS
+# The result port's regions guide placement only, and neighbouring regions share the row
+# at their boundary, where a cell of one group also lies in the other's box. The routed
+# layout no longer needs them, so they are removed with their groups.
+foreach region [$block getRegions] {
+    if {![string match result_port_* [$region getName]]} continue
+    foreach cluster [$region getGroups] {
+        odb::dbGroup_destroy $cluster
+    }
+    odb::dbRegion_destroy $region
+}
+
 # ROUTE, FILL AND WRITE
 detailed_route -output_drc $run/8_eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 filler_placement $fill_cells

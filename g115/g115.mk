@@ -11,8 +11,9 @@ G115_RTL_PATCH ?= g115/rtl.patch
 G115_PATCHES = $(ECO1_PATCHES) $(G115_RTL_PATCH)
 G115_ADDED =
 G115_OWN = g115/settings.tcl g115/constraints/func.sdc g115/constraints/shift.sdc
-# The tree is a whole copy of the project, so that make's own targets run in it as well.
-G115_COPIED = rtl model tests tools flow eco g115 doc signoff design.json Makefile
+# The tree holds what make's own targets read, so that the hand-off runs in it as well; of
+# the documents, only the pin table of the integration notes.
+G115_COPIED = rtl model tests tools flow eco g115 design.json Makefile
 G115_SOURCES = $(shell find $(G115_COPIED) -type f -not -path '*/__pycache__/*' | sort)
 G115_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(G115)/design.json'))['files']))")
 G115_TREE_RTL = $(patsubst $(G115_TREE)/%,%,$(G115_RTL))
@@ -26,7 +27,7 @@ g115_scripts = $(patsubst flow/settings.tcl,g115/settings.tcl,$(1)) g115/constra
 
 # GENERATED TREE
 g115-tree: $(G115)/tree.done
-$(G115)/tree.sha: g115/g115.mk g115/design_json.py $(G115_PATCHES) $(G115_OWN) $(G115_SOURCES) FORCE
+$(G115)/tree.sha: g115/g115.mk g115/design_json.py $(G115_PATCHES) $(G115_OWN) $(G115_SOURCES) doc/pins.rst FORCE
 	$(inputs_hash)
 $(G115)/tree.done: $(G115)/tree.sha
 	rm -rf $(G115_TREE)
@@ -35,6 +36,8 @@ $(G115)/tree.done: $(G115)/tree.sha
 	for patch in $(G115_PATCHES); do patch -p1 -s -d $(G115_TREE) <$$patch || exit 1; done
 	cp g115/settings.tcl $(G115_TREE)/flow/settings.tcl
 	cp g115/constraints/func.sdc g115/constraints/shift.sdc $(G115_TREE)/constraints/
+	mkdir -p $(G115_TREE)/doc
+	cp doc/pins.rst $(G115_TREE)/doc/
 	mkdir -p $(G115_TREE)/build
 	ln -s $(abspath $(KIT)) $(G115_TREE)/build/kit
 	python3 g115/design_json.py --source $(G115_TREE)/design.json --period $(G115_PERIOD) --add $(G115_ADDED) \
@@ -232,6 +235,7 @@ g115-flow-check-bad-log: $(G115_RUN)/8_eco.odb
 
 # RESULT BUFFER PROOF
 # The grade's result buffer against release 1.1's from reset, and a mutant of its hold that
-# the proof has to reject.
-g115-buffer-proof: $(KIT)/kit.tcl $(ECO1)/src.done $(G115)/tree.done
-	g115/proof/run_proof.sh $(ECO1_SRC) $(G115_TREE) $(G115)/buffer_proof
+# the proof has to reject. ECO 1 leaves the buffer, the package and the clock gate as they
+# are in release 1.0, so release 1.1's buffer is read from the project's own rtl/.
+g115-buffer-proof: $(KIT)/kit.tcl $(G115)/tree.done
+	g115/proof/run_proof.sh . $(G115_TREE) $(G115)/buffer_proof

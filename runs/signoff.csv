@@ -43,3 +43,25 @@ vdsp_tile_eco1,setup_slack_ns,0.025208
 vdsp_tile_eco1,synth_cells,77139
 vdsp_tile_eco1,timed_endpoints,78424
 vdsp_tile_eco1,wire_length_um,1.1366e+06
+vdsp_tile_g115,bench_cycles,633
+vdsp_tile_g115,bench_idle_end_ns,1302
+vdsp_tile_g115,bench_idle_start_ns,868
+vdsp_tile_g115,bench_lanes,8
+vdsp_tile_g115,bench_load_end_ns,751
+vdsp_tile_g115,bench_load_start_ns,312
+vdsp_tile_g115,bench_mvp_cycles,8
+vdsp_tile_g115,bench_vload_latency,4
+vdsp_tile_g115,cell_area_um2,16897.9
+vdsp_tile_g115,core_area_um2,57158.7
+vdsp_tile_g115,die_area_um2,59261.1
+vdsp_tile_g115,excepted_endpoints,3044
+vdsp_tile_g115,exceptions,10
+vdsp_tile_g115,hold_slack_ns,0.005588
+vdsp_tile_g115,lane_mac_cycles_ratio,1
+vdsp_tile_g115,max_delays_ns,10.869
+vdsp_tile_g115,period_ns,0.869
+vdsp_tile_g115,power_mw,154.2
+vdsp_tile_g115,setup_slack_ns,0.032286
+vdsp_tile_g115,synth_cells,80004
+vdsp_tile_g115,timed_endpoints,79512
+vdsp_tile_g115,wire_length_um,1.22276e+06

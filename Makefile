@@ -335,6 +335,7 @@ release: final eco1 g115
 	$(MAKE) --no-print-directory g115-handoff
 	$(MAKE) --no-print-directory g115-flow-check G115_HANDOFF=$(G115_HANDOFF_DIR)
 	python3 flow/compare_pins.py --lef $(HANDOFF)/$(TOP).lef $(G115_HANDOFF_DIR)/$(TOP).lef
+	$(MAKE) --no-print-directory g115-result-port
 
 # CONTINUOUS INTEGRATION
 # Every step of a landing's check, with one summary line at the end.

@@ -21,7 +21,7 @@ G115_ENV = KIT=$(KIT) RUN=$(G115_ABS) THREADS=$(THREADS)
 G115_IN = cd $(G115_TREE) && $(G115_ENV)
 g115_scripts = $(patsubst flow/settings.tcl,g115/settings.tcl,$(1)) g115/constraints/func.sdc
 
-.PHONY: g115-handoff g115-paths g115-flow-check-bad-log g115-doc-picture
+.PHONY: g115-handoff g115-paths g115-flow-check-bad-log g115-doc-picture g115-result-port
 .PHONY: g115-tree g115-synth g115-floorplan g115-scan g115-place g115-cts g115-global-route g115-route g115-final g115 \
     g115-picture g115-equiv g115-equiv-synth g115-bench g115-checks g115-flow-check g115-early g115-buffer-proof
 
@@ -215,11 +215,13 @@ g115-paths: $(G115_RUN)/$(G115_STAGE).odb
 	python3 g115/path_classes.py $(G115_RUN)/$(G115_STAGE).endpoints.rpt
 
 # HAND-OFF VIEWS
-# The hand-off targets run in the grade's tree, where the constraints are the grade's.
+# The hand-off targets run in the grade's tree, where the constraints are the grade's. The
+# tree's make keeps its own stage folder, so that no release 1.0 rule there can claim the
+# grade's layout and build it again.
 G115_HANDOFF_DIR = build/handoff_g115
 g115-handoff: $(G115_RUN)/8_eco.odb $(G115)/tree.done
 	$(MAKE) --no-print-directory -C $(G115_TREE) handoff HANDOFF=$(abspath $(G115_HANDOFF_DIR)) \
-	    HANDOFF_LAYOUT=$(G115_ABS)/8_eco RUN=$(G115_ABS) THREADS=4
+	    HANDOFF_LAYOUT=$(G115_ABS)/8_eco THREADS=4
 
 # The flow check must fail on a stage log of the 1.05 GHz period: a copy of the grade's logs
 # with one read of the constraints at 0.952 ns.
@@ -239,3 +241,12 @@ g115-flow-check-bad-log: $(G115_RUN)/8_eco.odb
 # are in release 1.0, so release 1.1's buffer is read from the project's own rtl/.
 g115-buffer-proof: $(KIT)/kit.tcl $(G115)/tree.done
 	g115/proof/run_proof.sh . $(G115_TREE) $(G115)/buffer_proof
+
+# Clock to output of every res_data bit at SS, on the parasitics of the grade's last whole
+# sign-off run.
+g115-result-port: $(G115_RUN)/8_eco.odb
+	NETLIST=$(G115_RUN)/8_eco.v SPEF=build/signoff/$(TOP)_g115/parasitics/SS.spef \
+	    $(STA) g115/result_port_timing.tcl >$(G115_RUN)/result_port.rpt 2>&1 || (tail -20 $(G115_RUN)/result_port.rpt; exit 1)
+	@grep '^res_data' $(G115_RUN)/result_port.rpt | sort -k4 -n -r | awk 'NR == 1 { worst = $$1; late = $$4 } \
+	    { sum += $$4; count++ } END { if (count != 256) { print "result port: " count " bits read"; exit 1 } \
+	    printf "result port: clock to output at SS, worst %.1f ps (%s), mean %.1f ps over %d bits\n", late, worst, sum / count, count }'

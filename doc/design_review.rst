@@ -7,7 +7,10 @@ with a failing case, and the plan carries its fix. A second reading of the
 plan and the requirements added cases R2-1 to R2-4, and the RTL work added
 D-1. The plan of functional ECO 1 (the SAT register of release 1.1) was
 reviewed the same way, by a reviewer who had no part in it, and gave E1-1 to
-E1-5. R3-1 is a finding on the hand-off of release 1.0. The last column names
+E1-5. R3-1 is a finding on the hand-off of release 1.0. The plan of the speed
+grade G115 (release 1.2) was reviewed the same way and gave G1-1 to G1-5. B-1
+to B-3 are weaknesses of the release 1.1 bench found while the grade was
+built; the bench is locked, so each is covered outside it. The last column names
 the bench run (``+test=NAME`` of the testbench), kernel case (``tests/cases``)
 or layout run that covers each row. The ECO's bench run ``saturation`` is
 part of the bench patch in ``eco/eco1``.
@@ -203,3 +206,82 @@ part of the bench patch in ``eco/eco1``.
        checked as the functional ones are.
      - ``make handoff`` (arc check per clock and a read without a warning
        in a fresh timer session, for each model)
+   * - G1-1
+     - The word at the result port in cycle t+1 depends on ``res_ready`` in
+       cycle t, so keeping ``res_ready`` off the 256-bit loads puts a select
+       on ``res_data``, and clock to output (628.2 ps at SS in release 1.0)
+       has to fit 694.6 ps at 869 ps.
+     - serious
+     - Two word registers, the 2:1 select and one select flop for each 16
+       bits stand in the east strip at the rows of their pins (the grade's
+       floorplan step, ``g115/result_port.tcl``).
+     - clock to output in ``runs/g115.rst``: 632.6 ps at SS on the routed
+       grade (flow extraction), and the sign-off figure of the recorded run
+   * - G1-2
+     - A select that shows the next word and then the head word again while
+       ``res_ready`` is low passes every locked run, since the bench reads
+       ``res_data`` only at a transfer, yet it breaks the stream rule.
+     - serious
+     - The assertions ``valid_held`` and ``data_held`` in the grade's
+       buffer, and a sequential equivalence proof of the grade's buffer
+       against release 1.1's.
+     - ``make g115-buffer-proof`` (equal from reset; the hold mutant
+       ``g115/proof/hold_mutant.patch`` is rejected), the assertions in
+       every locked run of the grade
+   * - G1-3
+     - The stage scripts read ``constraints/func.sdc``,
+       ``constraints/shift.sdc`` and ``flow/settings.tcl`` by fixed path, so
+       run unchanged they repair to 952 ps and write 952 ps hand-off views.
+     - serious
+     - The grade runs the unchanged scripts in a generated tree under
+       ``build/g115/tree``, where its own constraints and settings take those
+       paths. Each read of the constraints prints the core clock's period.
+     - ``make g115-flow-check`` (every stage log, the synthesis summary and
+       the hand-off constraints at 0.869 ns) and ``make
+       g115-flow-check-bad-log``, which must see it fail on a stage log at
+       0.952 ns; both in CI
+   * - G1-4
+     - The bench script fixed the period at 0.952 ns, so the grade's 4-lane
+       and simulator runs would run at 1.05 GHz.
+     - minor
+     - ``tests/run_bench.sh`` takes the period from the design file that it
+       runs and prints it.
+     - ``make g115-bench`` (8 lanes in both simulators, 4 lanes in the
+       simulator, each printing 0.869 ns)
+   * - G1-5
+     - The minimum ``rst_n`` length of 16 cycles rested on about 13.9 ns of
+       fabric handshake, 16.0 cycles at 869 ps.
+     - minor
+     - Derived again (interface note, Resets): the sum is 4 core and 4
+       fabric cycles, 13.5 ns or 15.5 cycles at 869 ps, and the bound traced
+       through the RTL is 10.6 cycles. The minimum stays 16 cycles.
+     - ``resets`` seeds 1 and 2 and ``crossing`` seeds 4 and 9 at 0.869 ns
+       in both simulators (``make g115-bench``)
+   * - B-1
+     - The release 1.1 bench reads ``res_data`` only at a transfer, so a
+       buffer that changes the word while ``res_ready`` is low passes every
+       run.
+     - weakness
+     - Not changed in the bench, which is locked. The grade's assertions
+       check the hold in every run, and the proof covers every cycle.
+     - as G1-2; release 1.1 itself has no assertion of the hold
+   * - B-2
+     - The bench script judged a simulator run by its last line only, so a
+       failed assertion in the simulator passed when the bench still printed
+       ``BENCH PASS``. Verilator stops at the assertion, so sign-off's bench
+       was not affected.
+     - weakness
+     - A non-zero exit of the simulator now fails the run.
+     - ``tests/run_bench.sh``; the G1-2 mutant of the buffer fired
+       ``data_held`` in both simulators
+   * - B-3
+     - With both resets, a fabric write that the bench queued before the
+       resets can be issued in the first cycle after ``hresetn`` rises, when
+       the core is already out of reset, so the write lands and the bench
+       reports a wrong register. A sweep of seeds and fabric phases outside
+       the locked runs, on a scratch copy of the bench, showed it at both
+       periods (19 of 360 runs at 0.869 ns, 23 of 360 at 0.952 ns).
+     - weakness
+     - Not changed, since the bench is locked. The locked seeds do not hit
+       it at either period.
+     - open; listed in the README

@@ -173,5 +173,83 @@ router's violation count, and area the die.
      - 59,261
      - ``eco1.rst``
 
+   * - g115-base: release 1.1 RTL at 869 ps, grade's tree
+     - ``0f41d03`` (working copy)
+     - global route; ``res_ready`` ends held the repair back
+     - -90.6 placed, -37.7 global route
+     - -24,520 placed, -3,681 global route
+     - +10.0 (FF)
+     - n/a
+     - n/a
+     - 59,261
+     - ``g115.rst``
+
+   * - g115-1: grade's result-buffer patch
+     - ``0f41d03``
+     - GDS and ECO stage
+     - -41.1 placed, +13.3 global route, +33.6 routed
+     - -1,955 placed, 0 routed
+     - +7.0 (FF, after the ECO stage)
+     - 0
+     - 0
+     - 59,261
+     - ``g115.rst``
+
+   * - g115-2: separate select for the hold paths
+     - working copy
+     - GDS; congestion at the east bank group, dropped
+     - -245.4 global route, -189.5 routed
+     - -559 routed
+     - +1.2 (FF)
+     - 1,236 (incremental)
+     - 0
+     - 59,261
+     - ``g115.rst``
+
+   * - g115-whole1: first whole sign-off of the grade
+     - ``0f41d03``
+     - whole sign-off, placement failed (cells in shared region rows)
+     - +32.3
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 59,261
+     - ``g115.rst``
+
+   * - g115-3: regions that meet halfway
+     - working copy
+     - GDS; missed on ``smp_valid``, not taken
+     - -37.8 routed
+     - -155 routed
+     - +6.3 (FF, after the ECO stage)
+     - 1,219 (incremental)
+     - 0
+     - 59,261
+     - ``g115.rst``
+
+   * - g115-whole2: grade's layout, recorded
+     - ``998f5c0``
+     - whole sign-off of ``vdsp_tile_g115`` with ``--record``, SIGNOFF PASS
+     - +32.3
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 59,261
+     - ``g115.rst``
+
+   * - CI, clean checkout, grade beside release 1.0
+     - ``998f5c0``
+     - ``make ci``, 25 of 25 steps, the grade through routing, flow
+       check, function, early run, equivalence and buffer proof
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 59,261
+     - ``g115.rst``
+
 ``signoff.csv`` holds the main figures of the last whole run of each
 configuration, written by the sign-off command with ``--record``.

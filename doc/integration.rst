@@ -4,8 +4,11 @@ Gilthead-VDSP tile integration notes
 The Gilthead-VDSP tile is an 8-lane complex vector DSP for channel estimation
 and equalization, placed 24 times in the baseband array of a massive-MIMO
 base-station chip and fed decoded bundles by the adjacent sequencer. It is one
-flat hard block, ``vdsp_tile``, of 277.128 x 213.840 um on ASAP7, closed at
-1.05 GHz with 32 ``fakeram_256x64`` macros of the new memory release.
+flat hard block, ``vdsp_tile``, of 277.128 x 213.840 um on ASAP7, with 32
+``fakeram_256x64`` macros of the new memory release. It comes in two speed
+grades of the same outline, pins, macro placement, power grid and scan
+chains: release 1.1 at 1.05 GHz and G115 at 1.15 GHz. Any tile position of
+the array takes either grade.
 
 Its behaviour at the ports is specified in the interface note
 (*Gilthead-VDSP tile interface*) and its structure in the plan
@@ -15,11 +18,14 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of a routed layout to ``build/handoff`` and
-checks them. For release 1.1, ``make release`` takes the layout of ECO 1
-(``build/eco1/8_eco1``), which is the release 1.0 layout with the SAT
-register cut in. Its pins are those of release 1.0, compared shape by shape
-in the release run, so a top that placed release 1.0 takes release 1.1
-without a change.
+checks them. ``make release`` takes the layout of ECO 1
+(``build/eco1/8_eco1``) for release 1.1, which is the release 1.0 layout with
+the SAT register cut in, and ``make g115-handoff`` writes the views of the
+G115 layout (``build/g115/flow/8_eco``) to ``build/handoff_g115`` with the
+grade's constraints. Both sets have the files below, under the same names.
+The pins of release 1.1 are those of release 1.0, and the pins of G115 are
+those of release 1.1, each compared shape by shape in the release run, so a
+top that placed release 1.0 takes either grade without a change.
 
 .. list-table::
    :header-rows: 1
@@ -124,6 +130,68 @@ The kit's simulation model of ``fakeram_256x64``, which the script also
 copies, ORs each write into the old word. A simulation of the netlist must
 use the project's model, ``tests/models/fakeram_256x64.sv``, instead.
 
+Speed grades
+------------
+
+Both grades have the same function, registers, ports, pins, outline, macro
+placement, power grid and scan chain clocks, and the same port budgets in
+absolute time. G115 is a separate implementation from synthesis, and a
+result-buffer change keeps ``res_ready`` off the 256-bit registers, with no
+change in what the ports show in any cycle. The grades differ in these
+figures, taken from the hand-off views of each grade (timing models in ps,
+worst bit of each bus):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - G115
+   * - ``core_clk`` period in ``func``, and the bounds on the crossing
+     - 952 ps
+     - 869 ps
+   * - ``clk`` insertion, mean at SS, TT and FF
+     - 273.9, 215.8, 185.4 ps
+     - 290.1, 229.2, 196.9 ps
+   * - ``clk`` budget reference at SS, TT and FF
+     - 285.9, 224.2, 191.5 ps
+     - 305.2, 239.5, 204.3 ps
+   * - ``res_data`` clock to output, late at SS
+     - 634.3
+     - 602.8
+   * - ``res_data`` clock to output, early at FF
+     - 268.0
+     - 272.4
+   * - ``bnd_ready`` clock to output, late at SS
+     - 428.6
+     - 516.4
+   * - ``hrdata`` clock to output, late at SS
+     - 285.8
+     - 302.8
+   * - setup of ``smp_data``, ``bnd_data`` and ``hwdata`` at SS
+     - 11.2, 31.5, 47.1
+     - -30.1, 5.5, 73.9
+   * - hold of ``smp_data``, ``bnd_data`` and ``hwdata`` at FF
+     - 135.7, 141.1, 19.7
+     - 155.7, 152.9, 9.5
+   * - standard-cell power at TT, full load and idle
+     - {POWER_11}
+     - {POWER_G115}
+   * - static IR drop, worst rail (macro power for IR)
+     - 0.93% (2.5 mW a macro)
+     - 0.98% (2.74 mW a macro)
+   * - minimum ``rst_n`` length
+     - 16 core cycles, 15.2 ns
+     - 16 core cycles, 13.9 ns
+   * - cells after synthesis, SLVT share of the routed instances
+     - 77,139, 11.9%
+     - 80,004, 15.7%
+
+A negative setup figure means that the port may change after the clock edge
+at the port, by up to that much. The chain lengths of G115 differ (Scan).
+Views of the two grades carry the same file and cell names, so a timer
+session reads the views of one grade only.
+
 Pins
 ----
 
@@ -213,8 +281,9 @@ by ``BUFx2_ASAP7_75t_L`` and loads 5 fF.
      - ``fab_clk``
      - 430 ps
 
-``core_clk`` (port ``clk``) has a period of 952 ps and ``fab_clk`` (port
-``hclk``) 2.5 ns in the functional mode. The two are asynchronous. In the
+``core_clk`` (port ``clk``) has a period of 952 ps in release 1.1 and 869 ps
+in G115, and ``fab_clk`` (port ``hclk``) 2.5 ns in the functional mode of
+both. The two are asynchronous. In the
 shift mode both run at 10 ns, and every port has 4 ns of the period against
 its own clock.
 
@@ -227,55 +296,104 @@ against it.
 
    * - Clock
      - Corner
+     - Grade
      - Earliest
      - Mean
      - Latest
      - Budget reference
    * - ``clk``
      - SS
+     - 1.1
      - 256.1
-     - 273.6
-     - 289.9
-     - 285.6
+     - 273.9
+     - 292.8
+     - 285.9
+   * - ``clk``
+     - SS
+     - G115
+     - 272.6
+     - 290.1
+     - 311.4
+     - 305.2
    * - ``clk``
      - TT
+     - 1.1
      - 201.7
-     - 215.6
-     - 229.1
-     - 224.0
+     - 215.8
+     - 229.5
+     - 224.2
+   * - ``clk``
+     - TT
+     - G115
+     - 215.3
+     - 229.2
+     - 245.1
+     - 239.5
    * - ``clk``
      - FF
-     - 171.8
-     - 185.2
-     - 198.9
-     - 191.3
+     - 1.1
+     - 171.9
+     - 185.4
+     - 199.2
+     - 191.5
+   * - ``clk``
+     - FF
+     - G115
+     - 184.2
+     - 196.9
+     - 210.8
+     - 204.3
    * - ``hclk``
      - SS
-     - 43.5
-     - 45.1
-     - 47.0
-     - 70.5
+     - 1.1
+     - 43.6
+     - 45.3
+     - 47.1
+     - 70.7
+   * - ``hclk``
+     - SS
+     - G115
+     - 40.9
+     - 42.6
+     - 44.5
+     - 62.9
    * - ``hclk``
      - TT
-     - 35.1
-     - 36.4
-     - 38.0
-     - 52.8
+     - 1.1
+     - 35.2
+     - 36.5
+     - 38.1
+     - 52.9
+   * - ``hclk``
+     - TT
+     - G115
+     - 32.9
+     - 34.2
+     - 35.8
+     - 47.6
    * - ``hclk``
      - FF
-     - 30.9
+     - 1.1
+     - 31.0
      - 32.2
-     - 33.5
-     - 43.4
+     - 33.6
+     - 43.5
+   * - ``hclk``
+     - FF
+     - G115
+     - 28.8
+     - 30.0
+     - 31.5
+     - 39.3
 
 The earliest is the earliest early arrival and the latest the latest late
-arrival over every register and macro clock pin (18,087 sinks of ``clk``,
-32 of them macros, and 82 of ``hclk``), with the hand-off parasitics and no
-derate. The budget reference is the mean arrival from which the stand-alone
-constraints count the port budgets. It includes the ``BUFx2_ASAP7_75t_L``
-driving cell on the clock port, so it is later than the mean by about that
-cell's delay. The figures are from ``make handoff`` on the layout of the
-release run.
+arrival over every register and macro clock pin (18,124 sinks of ``clk`` in
+1.1 and 18,396 in G115, 32 of them macros, and 82 of ``hclk``), with the
+hand-off parasitics and no derate. The budget reference is the mean arrival
+from which the stand-alone constraints count the port budgets. It includes
+the ``BUFx2_ASAP7_75t_L`` driving cell on the clock port, so it is later than
+the mean by about that cell's delay. The figures are from the hand-off views
+of each grade (``clock_insertion.txt``), built by ``make release``.
 
 Resets
 ------
@@ -319,7 +437,9 @@ in each chain is in the netlist, from ``scan_in[c]`` along the SI pins.
 The table gives the chains of the release 1.1 layout, which is the release
 1.0 layout with the 37 flops of ECO 1 added. The ECO put each new flop into
 the core-clock chain of its nearest scan flop, right after it, and never
-into chain 15. Chains 5, 9 and 10 changed their inversion.
+into chain 15. Chains 5, 9 and 10 changed their inversion. The chains of
+G115 were stitched anew by placement over its 18,446 flops, so their
+lengths and inversions are its own.
 
 .. list-table::
    :header-rows: 1
@@ -329,84 +449,118 @@ into chain 15. Chains 5, 9 and 10 changed their inversion.
      - Flops in 1.0
      - Flops in 1.1
      - ``scan_out`` against ``scan_in`` in 1.1
+     - Flops in G115
+     - ``scan_out`` against ``scan_in`` in G115
    * - 0
      - ``clk``
      - 1,203
      - 1,203
      - inverted
+     - 1,224
+     - not inverted
    * - 1
      - ``clk``
      - 1,204
      - 1,212
+     - not inverted
+     - 1,224
      - not inverted
    * - 2
      - ``clk``
      - 1,204
      - 1,204
      - not inverted
+     - 1,224
+     - not inverted
    * - 3
      - ``clk``
      - 1,203
      - 1,203
+     - inverted
+     - 1,225
      - inverted
    * - 4
      - ``clk``
      - 1,204
      - 1,204
      - not inverted
+     - 1,224
+     - not inverted
    * - 5
      - ``clk``
      - 1,204
      - 1,205
      - inverted
+     - 1,224
+     - not inverted
    * - 6
      - ``clk``
      - 1,203
      - 1,205
      - inverted
+     - 1,224
+     - not inverted
    * - 7
      - ``clk``
      - 1,204
      - 1,206
      - not inverted
+     - 1,225
+     - inverted
    * - 8
      - ``clk``
      - 1,204
      - 1,216
+     - not inverted
+     - 1,224
      - not inverted
    * - 9
      - ``clk``
      - 1,203
      - 1,206
      - not inverted
+     - 1,224
+     - not inverted
    * - 10
      - ``clk``
      - 1,204
      - 1,209
      - inverted
+     - 1,224
+     - not inverted
    * - 11
      - ``clk``
      - 1,204
      - 1,206
      - not inverted
+     - 1,225
+     - inverted
    * - 12
      - ``clk``
      - 1,203
      - 1,203
      - inverted
+     - 1,224
+     - not inverted
    * - 13
      - ``clk``
      - 1,204
      - 1,206
+     - not inverted
+     - 1,224
      - not inverted
    * - 14
      - ``clk``
      - 1,204
      - 1,204
      - not inverted
+     - 1,225
+     - inverted
    * - 15
      - ``hclk``
      - 82
+     - 82
+     - not inverted
      - 82
      - not inverted
 
@@ -423,8 +577,8 @@ into chain 15. Chains 5, 9 and 10 changed their inversion.
 Both sets of constraints fix ``scan_en`` by case analysis, so its own path
 to the scan flops and clock gates is not timed in either mode. The test
 program should therefore change it only while both clocks are stopped. The
-scan-shift simulation (``tests/scan``) passes on the routed netlists of both
-releases with the chain lengths above.
+scan-shift simulation (``tests/scan``) passes on the routed netlists of 1.0, 1.1
+and G115 with the chain lengths above.
 
 Power and IR drop
 -----------------

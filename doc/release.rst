@@ -1,6 +1,48 @@
 Gilthead-VDSP tile release notes
 ================================
 
+Release 1.2
+-----------
+
+Release 1.2 adds the speed grade G115 beside release 1.1. G115 carries the
+function of release 1.1, the SAT register included, at a core clock of
+1.15 GHz (869 ps at SS, 0.63 V, 100 C), in the same outline and with the same
+pins, macro placement, power grid and scan chains, so any tile position of
+the array takes either grade. Release 1.1 itself is unchanged: its layout,
+views and figures are those of its own release run. The release run of 1.2
+and its figures are recorded in the run record *Release 1.2*, and the
+grade's implementation in *Speed grade G115*.
+
+Changes from release 1.1, in G115 only:
+
+* The result buffer keeps ``res_ready`` off every 256-bit register. Two word
+  registers hold the next head word for a cycle without and with a
+  departure, and 16 registered copies of the departure select between them
+  at ``res_data``. What the result port shows in every cycle, and every cycle
+  count, are those of release 1.1, which a sequential equivalence proof of
+  the two buffers shows (``make g115-buffer-proof``).
+* The core clock is 869 ps. Port budgets keep their absolute values (430 ps
+  on both streams, 380 ps on the bundle port, 1.25 ns on AHB-Lite), and the
+  two bounds on the clock crossing follow the core period.
+* The minimum ``rst_n`` length stays 16 core cycles (*Gilthead-VDSP tile
+  interface*, Resets).
+* The layout is a new implementation from synthesis. Cell counts, scan
+  chain lengths, clock insertion delays, timing models and power differ from
+  release 1.1 (*Gilthead-VDSP tile integration notes*, Speed grades).
+* The hand-off views of G115 are built in ``build/handoff_g115`` and carry
+  the same file names as those of release 1.1. Their abstract's pins equal
+  release 1.1's, shape for shape.
+
+Weak points of G115 beyond those of release 1.1:
+
+* The grade's worst setup path runs from ``smp_valid`` into the sample
+  buffer's entry clock gates, which sit near the root of the tree. A second
+  placement of the same netlist with regions one row smaller missed it by
+  37.8 ps on the router's extraction, so its margin rests on this placement.
+* The release 1.1 bench reads ``res_data`` only at a transfer. The grade's
+  assertions and the proof cover the hold of the port, but release 1.1 has
+  neither.
+
 Release 1.1
 -----------
 

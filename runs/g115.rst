@@ -238,7 +238,9 @@ locked bench on the same layout (the steps of ``make g115-checks``) give
 5.475 mW of standard-cell power at idle over 48.137 mW at full load, 11.4%,
 against 11.0% in release 1.1. Leakage is 4.66 mW of the 5.48 mW at idle
 (4.59 of 4.72 mW in 1.1), so the 3.8 points more SLVT cost 0.07 mW of
-leakage, and most of the idle rise is the clock of the larger grade. The
+leakage. Most of the rise at idle is the internal power of registers and
+clock buffers, which follows the 9.6% faster clock and the 309 more
+registers (sequential 2.29 against 1.74 mW, clock 2.84 against 2.71 mW). The
 ratio stays well under the 15% limit, so SLVT was not held back further.
 
 What failed

@@ -175,8 +175,8 @@ worst bit of each bus):
      - 135.7, 141.1, 19.7
      - 155.7, 152.9, 9.5
    * - standard-cell power at TT, full load and idle
-     - {POWER_11}
-     - {POWER_G115}
+     - 42.7 and 4.72 mW (11.0%)
+     - 48.1 and 5.48 mW (11.4%)
    * - static IR drop, worst rail (macro power for IR)
      - 0.93% (2.5 mW a macro)
      - 0.98% (2.74 mW a macro)
@@ -586,58 +586,82 @@ Power and IR drop
 Power is taken at TT from the sign-off command's power check on two windows
 of the testbench's sustained workload, which streams 64 back-to-back 8x8
 complex matrix-vector products and then idles with the core clock running.
-Full load is from the first to the last result (326 to 805 ns of the run),
-and idle is the window after it (934 to 1409 ns) with no bundle issued and
-both streams idle. The full-load figures are from the sign-off run full3
-(*Sign-off run full3*), and the idle figures from ``make idle-power`` on the
-same layout, which the clean-checkout sign-off repeated (*Sign-off from a
-clean checkout*).
+Full load is from the first to the last result, and idle is the window after
+it with no bundle issued and both streams idle (326 to 805 ns and 934 to
+1409 ns of the run at 952 ps, 312 to 751 ns and 868 to 1302 ns at 869 ps).
+The figures are from ``make eco1-checks`` and ``make g115-checks`` in the
+release run of release 1.2 (*Release 1.2*), on the hand-off layouts.
 
 .. list-table::
    :header-rows: 1
 
-   * - Window
+   * - Grade
+     - Window
      - Total (mW)
      - Standard cells (mW)
      - Macros (mW)
-   * - full load
-     - 139.9 (estimate)
-     - 42.6
+   * - Release 1.1
+     - full load
+     - 140.0 (estimate)
+     - 42.74
      - 97.3 (estimate)
-   * - idle
+   * - Release 1.1
+     - idle
      - 88.8 (estimate)
-     - 4.7
+     - 4.72
      - 84.1 (estimate)
+   * - G115
+     - full load
+     - 154.2 (estimate)
+     - 48.14
+     - 106.1 (estimate)
+   * - G115
+     - idle
+     - 97.3 (estimate)
+     - 5.48
+     - 91.8 (estimate)
 
-Standard-cell power at idle is 11.1% of that at full load, against a limit
-of 15%.
+Standard-cell power at idle is 11.0% of that at full load in release 1.1
+(4.718 over 42.740 mW) and 11.4% in G115
+(5.475 over 48.137 mW), against a limit of 15%.
 
-The static IR drop was analysed in full3 on the full-load power, at 0.7 V.
-The array's bumps were assumed at one per rail every 50 um in each
-direction, with 16 um pads, ``VSS`` offset from ``VDD`` by half a pitch in
-both directions. Measured from the tile's south-west corner, the ``VDD``
-bumps sit at (25 + 50i, 25 + 50j) um and the ``VSS`` bumps at
-(50 + 50i, 50 + 50j) um, 24 and 20 of them on the tile. Each bump feeds the
-M9 straps of its net under its pad, at points 4 um apart along each strap
-(``flow/power_sources.tcl`` writes them into the sign-off configuration).
+The static IR drop was analysed by the whole sign-off runs of the release
+run on the full-load power, at 0.7 V, with 2.5 mW a macro in release 1.1 and
+2.74 mW in G115, the same power scaled to 1.15 GHz. The array's bumps were
+assumed at one per rail every 50 um in each direction, with 16 um pads,
+``VSS`` offset from ``VDD`` by half a pitch in both directions. Measured from
+the tile's south-west corner, the ``VDD`` bumps sit at (25 + 50i, 25 + 50j)
+um and the ``VSS`` bumps at (50 + 50i, 50 + 50j) um, 24 and 20 of them on the
+tile. Each bump feeds the M9 straps of its net under its pad, at points 4 um
+apart along each strap (``flow/power_sources.tcl`` writes them into the
+sign-off configuration).
 
 .. list-table::
    :header-rows: 1
 
-   * - Rail
+   * - Grade
+     - Rail
      - Worst static drop
-   * - ``VDD``
+   * - Release 1.1
+     - ``VDD``
      - 6.21 mV, 0.89% (estimate)
-   * - ``VSS``
+   * - Release 1.1
+     - ``VSS``
      - 6.48 mV, 0.93% (estimate)
+   * - G115
+     - ``VDD``
+     - 6.59 mV, 0.94% (estimate)
+   * - G115
+     - ``VSS``
+     - 6.88 mV, 0.98% (estimate)
 
 A tile that sits differently on the array's bump grid needs the analysis
 again with its own source points. The drops of the tile and the array add,
 so the array's own drop down to the bump pads must stay within 3% less the
-tile's figure, 2.11% on ``VDD`` and 2.07% on ``VSS``.
+tile's figure, 2.02% for a position that may take G115.
 
 Every figure marked as an estimate rests on the macro's typical-only view.
 The macros' power comes from that view and from the 2.5 mW that the plan
-counts for each macro (*Gilthead-VDSP tile plan*, Power), so it barely falls
+counts for each macro at 1.05 GHz (*Gilthead-VDSP tile plan*, Power), so it barely falls
 at idle although the chip enables are low then. The SRAM paths inside the tile are timed on
 the same view with a 10% derate, so their slack is an estimate too.

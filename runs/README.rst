@@ -251,5 +251,16 @@ router's violation count, and area the die.
      - 59,261
      - ``g115.rst``
 
+   * - CI, clean checkout, final code of release 1.2
+     - ``7c9fbe1``
+     - ``make ci``, 25 of 25 steps in about 22 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 59,261
+     - ``g115.rst``
+
 ``signoff.csv`` holds the main figures of the last whole run of each
 configuration, written by the sign-off command with ``--record``.

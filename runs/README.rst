@@ -262,5 +262,18 @@ router's violation count, and area the die.
      - 59,261
      - ``g115.rst``
 
+   * - release12: ``make release``, clean checkout, three configurations
+     - ``d62b56e``
+     - every stage, whole sign-off of ``vdsp_tile``, ``vdsp_tile_eco1`` and
+       ``vdsp_tile_g115`` with ``--release``, own checks and hand-off of
+       both grades, SIGNOFF PASS
+     - +32.3 (G115)
+     - 0
+     - +5.6 (G115)
+     - 0
+     - 0
+     - 59,261
+     - ``release.rst``
+
 ``signoff.csv`` holds the main figures of the last whole run of each
 configuration, written by the sign-off command with ``--record``.

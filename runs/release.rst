@@ -1,3 +1,65 @@
+Release 1.2 (release12)
+=======================
+
+``make release`` ran on a fresh clone of commit ``d62b56e`` beside the
+locked limits, with an empty home folder and 8 threads. It rebuilt release
+1.0, ECO 1 and the G115 grade from the checkout, ran the whole sign-off of
+the three configurations with ``--release``, the project's checks on the
+three layouts, the equivalence proofs of ECO 1 and of the grade, the grade's
+result-buffer proof and flow check, the hand-off views of release 1.1 and of
+G115, and the pin comparisons. Every step passed, and the run ended with exit 0.
+
+The three layouts are the same, byte for byte, as those of release1, of
+eco1 whole2 and of g115-whole2, and the record check passed on all three.
+
+.. code-block:: text
+
+   SIGNOFF PASS vdsp_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vdsp_tile_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vdsp_tile_g115: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Project checks of the grade (release 1.0's and 1.1's gave the figures of
+release1 and release11 again):
+
+.. code-block:: text
+
+   outline check: starting utilization 63.8% (cells 13993 um2 with scan twins, macros 22472 um2, core 57158.7 um2)
+   floorplan check: passed on build/g115/flow/3_place.def (utilization 66.2%, centre 61.6%, 18446 flops in 16 chains)
+   skew func SS: 18396 sinks, ... skew 29.4 ps (limit 60.0), derated window 71.5 ps
+   skew func FF: 18396 sinks, ... skew 22.0 ps (limit 60.0), derated window 47.9 ps
+   slvt: 18422 of 117011 instances are SLVT (15.7%, limit 35.0%), 131819 fill, decap and tap cells left out
+   SCAN PASS
+   xcheck: PASS
+   idle-power: cell power 5.475 mW idle, 48.137 mW at full load, ratio 11.4% (limit 15%): PASS
+   period: PASS, every stage at 0.869 ns
+   flow check func on 8_eco: 0 failures
+   flow check shift on 8_eco: 0 failures
+   equiv: build/g115/flow/8_eco.v exit 0
+   buffer proof: grade against release 1.1, exit 0, 39 s
+   buffer proof: mutant against release 1.1, exit 1, 8 s
+   buffer proof: PASS (grade equivalent, mutant rejected)
+
+Hand-off:
+
+.. code-block:: text
+
+   release 1.1 (build/handoff):
+   handoff: PASS, 16 views, 796 ports, every one a pin of the abstract, 11 timer sessions read without a warning
+   gds-cells: PASS; the top-level merge must supply: fakeram_256x64
+   pin-access: PASS
+   compare-pins: PASS 798 pins with 876 shapes equal in build/handoff_1.0/vdsp_tile.lef and build/handoff/vdsp_tile.lef
+   G115 (build/handoff_g115):
+   handoff: vdsp_tile.v has 117011 of the 248830 instances of the layout; 131819 fill, decap and tap cells are left out
+   handoff: PASS, 16 views, 796 ports, every one a pin of the abstract, 11 timer sessions read without a warning
+   gds-cells: PASS; the top-level merge must supply: fakeram_256x64
+   pin-access: PASS
+   period: hand-off func_SS.sdc, func_TT.sdc, func_FF.sdc core_clk and crossing bounds 0.869 ns
+   compare-pins: PASS 798 pins with 876 shapes equal in build/handoff/vdsp_tile.lef and build/handoff_g115/vdsp_tile.lef
+   result port: clock to output at SS, worst 626.1 ps (res_data[176]), mean 569.8 ps over 256 bits
+
+The clock insertion and power tables of the integration notes now come
+from these views and runs, for both grades.
+
 Release 1.0
 ===========
 

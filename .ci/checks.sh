@@ -32,6 +32,12 @@ signoff_step() {
     [ "$status" -eq 0 ] && grep -q "^SIGNOFF \(PASS\|PARTIAL\|OPEN\)" "$log.out"
 }
 
+# FREE SPACE
+# A full disk stops a layout stage deep inside the flow; this names the cause first. The
+# second step holds the check to failing on a bound that no disk meets.
+step free_space bash .ci/free_space.sh
+step free_space_bad_bound bash -c '! CI_MIN_FREE_GB=100000 bash .ci/free_space.sh'
+
 # KIT
 # Built once, ahead of the two makes that then run side by side.
 step kit make kit

@@ -109,6 +109,16 @@ warning or unmatched object.
 The kit has one set of extraction rules, so one SPEF serves SS, TT and FF.
 It is named for those rules.
 
+The models carry no path inside the tile, so the tile's own hold margin is
+all that covers those paths at the top. Its worst hold slack at FF is +5.5
+ps in release 1.1 and +5.6 ps in G115 (Speed grades), with the clock port
+driven as the sign-off constraints drive it. A top that times the tile flat,
+with the tile's netlist and SPEF and its own driver on ``clk``, can read the
+tile's internal hold a few picoseconds worse than the tile's sign-off does,
+so a margin of this size is not a guarantee there. This note gives no flat
+figure, since no top has been timed with the tile; the array should run its
+hold check flat at FF once, with the tile's netlist and SPEF, before sign-off.
+
 The release set-up script takes the ASAP7 platform of ``$FLOW_HOME`` and
 writes the run-time views to ``build/kit``, or to the folder given as its
 argument:

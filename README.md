@@ -101,6 +101,10 @@ What is open or weaker than it looks:
 * The hand-off timing models and constraints carry no on-chip variation
   derate, and the models were compared with the netlist in the open timer
   only.
+* The models hold no path inside the tile, so its worst hold slack (+5.5 ps
+  in 1.1, +5.6 ps in G115, at FF) is the only cover of internal hold at the
+  top. No top has timed the tile flat; the integration notes ask for one
+  flat hold check at FF (Hand-off views).
 * The 4-lane build saves 12% of the cells, not the 40% estimated, because it
   keeps all eight logical lanes' state.
 

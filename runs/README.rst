@@ -262,6 +262,19 @@ router's violation count, and area the die.
      - 59,261
      - ``g115.rst``
 
+   * - CI, clean checkout, free-space steps added (ci14)
+     - ``791f417``
+     - ``make ci``, 27 of 27 steps in about 20 minutes; a run before it
+       stopped in the 1.0 placement on a full disk, which the free-space
+       step now names first
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 59,261
+     - ``g115.rst``
+
    * - release12: ``make release``, clean checkout, three configurations
      - ``d62b56e``
      - every stage, whole sign-off of ``vdsp_tile``, ``vdsp_tile_eco1`` and

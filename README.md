@@ -19,9 +19,10 @@ of release 1.1 implemented from synthesis at a core clock of 869 ps. Its
 layout (`vdsp_tile_g115`) gave SIGNOFF PASS with 28 checks passed in the
 recorded whole run g115-whole2 (layout of commit `998f5c0`, record in
 `403b925`), and the layouts of releases 1.0 and 1.1 are unchanged.
-`make release` on a clean clone of `d62b56e`, with an empty home folder and 8 threads (release12), gave SIGNOFF PASS for `vdsp_tile` (29 passed), `vdsp_tile_eco1` (30 passed) and `vdsp_tile_g115` (29 passed, record included) with the release bars, passed every project check on the three layouts, both equivalence proofs and the result-buffer proof, built the hand-off views of both grades with their checks passing, and found G115's 798 pins equal, shape for shape, to release 1.1's. The figures below are from whole2, g115-whole2 and release12. CI (`make ci`, 25 steps, the grade through detailed
-routing beside release 1.0 and ECO 1) passed on a clean clone of `7c9fbe1`,
-whose scripts are those of the release, in about 22 minutes.
+`make release` on a clean clone of `d62b56e`, with an empty home folder and 8 threads (release12), gave SIGNOFF PASS for `vdsp_tile` (29 passed), `vdsp_tile_eco1` (30 passed) and `vdsp_tile_g115` (29 passed, record included) with the release bars, passed every project check on the three layouts, both equivalence proofs and the result-buffer proof, built the hand-off views of both grades with their checks passing, and found G115's 798 pins equal, shape for shape, to release 1.1's. The figures below are from whole2, g115-whole2 and release12. CI (`make ci`, 27 steps: a free-space check and its failing twin, then
+the grade through detailed routing beside release 1.0 and ECO 1) passed on
+a clean clone of `791f417` (ci14), whose scripts are those of the release
+apart from the free-space steps, in about 20 minutes.
 The grade's changes are a result-buffer patch and its own constraints,
 settings and stage steps in [g115](g115), run in a generated tree; its record
 is [runs/g115.rst](runs/g115.rst). There is no `signoff/pending` file, since
@@ -114,7 +115,9 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It builds the kit views and then runs two makes side by side. The first
+It first checks that the disk under `build/` has 15 GB free (a run writes
+about 8.2 GB) and sees that check fail on a bound of 100,000 GB, then builds
+the kit views and runs two makes side by side. The first
 runs the model's unit tests and the case check, the sign-off command's
 `lock`, `design`, `bench`, `coverage` and `mutants` checks, the flow at full
 size through detailed routing to GDS, the floorplan and flow checks, the
@@ -131,7 +134,7 @@ stage log at 0.952 ns, runs the `lock`, `design` and `bench` checks of
 against its RTL and the sequential proof of its result buffer. Coverage,
 mutants, gate-level runs and the rest of the sign-off of ECO 1 and of the
 grade, and their project checks, are left to `make signoff`. CI took about
-22 minutes on a clean clone. It ends with a line `N passed, N failed`.
+20 minutes on a clean clone (ci14). It ends with a line `N passed, N failed`.
 
 Other targets:
 

@@ -43,6 +43,14 @@ Weak points of G115 beyond those of release 1.1:
   assertions and the proof cover the hold of the port, but release 1.1 has
   neither.
 
+Weak point of both grades, added to the notes after release 1.2's run:
+
+* The timing models hold no path inside the tile, so the tile's own worst
+  hold slack at FF (+5.5 ps in release 1.1, +5.6 ps in G115) is the only
+  cover of its internal hold at the top. No top has timed the tile flat; the
+  integration notes ask for one flat hold check at FF (*Gilthead-VDSP tile
+  integration notes*, Hand-off views).
+
 Release 1.1
 -----------
 

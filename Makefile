@@ -351,3 +351,4 @@ FORCE:
 # Functional ECOs on the release 1.0 layout.
 include eco/eco1.mk
 include g115/g115.mk
+include g115s/g115s.mk

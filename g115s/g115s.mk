@@ -1,0 +1,123 @@
+# SPARE-CELL BASE G115S
+# The grade's function and synthesis, implemented again with spare-cell clusters after the
+# first placement, cloned sample entry gates and scan_en timed in the shift mode. The stages
+# run in a generated tree, as the grade's do, and start from the grade's scan database, which
+# holds the same netlist, floorplan and scan flops.
+G115S = build/g115s
+G115S_TREE = $(G115S)/tree
+G115S_RUN = $(G115S)/flow
+G115S_ABS = $(abspath $(G115S_RUN))
+G115S_OWN = g115s/settings.tcl g115s/constraints/func.sdc g115s/constraints/shift.sdc
+G115S_COPIED = rtl model tests tools flow eco g115 g115s design.json Makefile
+G115S_SOURCES = $(shell find $(G115S_COPIED) -type f -not -path '*/__pycache__/*' | sort)
+G115S_ENV = KIT=$(KIT) RUN=$(G115S_ABS) THREADS=$(THREADS)
+G115S_IN = cd $(G115S_TREE) && $(G115S_ENV)
+G115S_COMMON = g115s/settings.tcl flow/load.tcl flow/reports.tcl g115s/constraints/func.sdc
+
+.PHONY: g115s-tree g115s-global g115s-spares g115s-place g115s-cts g115s-global-route g115s-route g115s-final g115s \
+    g115s-picture g115s-early g115s-paths
+
+# GENERATED TREE
+g115s-tree: $(G115S)/tree.done
+$(G115S)/tree.sha: g115s/g115s.mk g115/design_json.py $(G115_PATCHES) $(G115S_OWN) $(G115S_SOURCES) doc/pins.rst FORCE
+	$(inputs_hash)
+$(G115S)/tree.done: $(G115S)/tree.sha
+	rm -rf $(G115S_TREE)
+	mkdir -p $(G115S_TREE)/constraints
+	cp -r $(G115S_COPIED) $(G115S_TREE)/
+	for patch in $(G115_PATCHES); do patch -p1 -s -d $(G115S_TREE) <$$patch || exit 1; done
+	cp g115s/settings.tcl $(G115S_TREE)/flow/settings.tcl
+	cp g115s/constraints/func.sdc g115s/constraints/shift.sdc $(G115S_TREE)/constraints/
+	mkdir -p $(G115S_TREE)/doc
+	cp doc/pins.rst $(G115S_TREE)/doc/
+	mkdir -p $(G115S_TREE)/build
+	ln -s $(abspath $(KIT)) $(G115S_TREE)/build/kit
+	python3 g115/design_json.py --source $(G115S_TREE)/design.json --period $(G115_PERIOD) \
+	    --out $(G115S_TREE)/design.json
+	python3 g115/design_json.py --source $(G115S_TREE)/design.json --period $(G115_PERIOD) --prefix $(G115S_TREE) \
+	    --out $(G115S)/design.json
+	cp $(G115S)/tree.sha $@
+
+# SCAN DATABASE OF THE GRADE
+$(G115S_RUN)/2_scan.odb: $(G115_RUN)/2_scan.odb
+	mkdir -p $(G115S_RUN)
+	cp $< $@
+
+# FIRST PLACEMENT
+g115s-global: $(G115S_RUN)/3s_global.odb
+$(G115S_RUN)/3s_global.sha: $(G115S_COMMON) g115s/global_place.tcl $(G115S_RUN)/2_scan.odb FORCE | $(G115S)/tree.done
+	$(inputs_hash)
+$(G115S_RUN)/3s_global.odb: $(G115S_RUN)/3s_global.sha
+	$(G115S_IN) $(PNR) $(abspath g115s/global_place.tcl) >$(G115S_ABS)/3s_global.log 2>&1 \
+	    || (tail -20 $(G115S_ABS)/3s_global.log; exit 1)
+
+# SPARE CLUSTERS AND ENTRY GATES
+g115s-spares: $(G115S_RUN)/3s_spares.odb
+$(G115S_RUN)/3s_spares.sha: $(G115S_COMMON) g115s/spares.tcl $(G115S_RUN)/3s_global.odb FORCE | $(G115S)/tree.done
+	$(inputs_hash)
+$(G115S_RUN)/3s_spares.odb: $(G115S_RUN)/3s_spares.sha
+	$(G115S_IN) $(PNR) $(abspath g115s/spares.tcl) >$(G115S_ABS)/3s_spares.log 2>&1 \
+	    || (tail -20 $(G115S_ABS)/3s_spares.log; exit 1)
+	grep -E '^(spares|entry gates):' $(G115S_RUN)/3s_spares.log
+
+# PLACEMENT WITH SCAN STITCHING
+g115s-place: $(G115S_RUN)/3_place.odb
+$(G115S_RUN)/3_place.sha: $(G115S_COMMON) g115s/place.tcl flow/scan_stitch.tcl $(G115S_RUN)/3s_spares.odb FORCE \
+    | $(G115S)/tree.done
+	$(inputs_hash)
+$(G115S_RUN)/3_place.odb: $(G115S_RUN)/3_place.sha
+	$(G115S_IN) $(PNR) $(abspath g115s/place.tcl) >$(G115S_ABS)/3_place.log 2>&1 || (tail -20 $(G115S_ABS)/3_place.log; exit 1)
+	cat $(G115S_RUN)/3_place.rpt
+
+# CLOCK TREE
+g115s-cts: $(G115S_RUN)/4_cts.odb
+$(G115S_RUN)/4_cts.sha: $(G115S_COMMON) g115s/cts.tcl $(G115S_RUN)/3_place.odb FORCE | $(G115S)/tree.done
+	$(inputs_hash)
+$(G115S_RUN)/4_cts.odb: $(G115S_RUN)/4_cts.sha
+	$(G115S_IN) $(PNR) $(abspath g115s/cts.tcl) >$(G115S_ABS)/4_cts.log 2>&1 || (tail -20 $(G115S_ABS)/4_cts.log; exit 1)
+	cat $(G115S_RUN)/4_cts.rpt
+
+# GLOBAL ROUTE
+g115s-global-route: $(G115S_RUN)/5_global_route.odb
+$(G115S_RUN)/5_global_route.sha: $(G115S_COMMON) flow/global_route.tcl $(G115S_RUN)/4_cts.odb FORCE | $(G115S)/tree.done
+	$(inputs_hash)
+$(G115S_RUN)/5_global_route.odb: $(G115S_RUN)/5_global_route.sha
+	$(G115S_IN) $(PNR) flow/global_route.tcl >$(G115S_ABS)/5_global_route.log 2>&1 \
+	    || (tail -20 $(G115S_ABS)/5_global_route.log; exit 1)
+	cat $(G115S_RUN)/5_global_route.rpt
+
+# DETAILED ROUTE
+g115s-route: $(G115S_RUN)/6_route.odb
+$(G115S_RUN)/6_route.sha: $(G115S_COMMON) flow/detailed_route.tcl $(G115S_RUN)/5_global_route.odb FORCE | $(G115S)/tree.done
+	$(inputs_hash)
+$(G115S_RUN)/6_route.odb: $(G115S_RUN)/6_route.sha
+	$(G115S_IN) $(PNR) flow/detailed_route.tcl >$(G115S_ABS)/6_route.log 2>&1 || (tail -20 $(G115S_ABS)/6_route.log; exit 1)
+	cat $(G115S_RUN)/6_route.rpt
+
+# FINAL LAYOUT AND GDS
+g115s-final: $(G115S_RUN)/7_final.odb
+$(G115S_RUN)/7_final.sha: $(G115S_COMMON) flow/final.tcl $(G115S_RUN)/6_route.odb FORCE | $(G115S)/tree.done
+	$(inputs_hash)
+$(G115S_RUN)/7_final.odb: $(G115S_RUN)/7_final.sha
+	$(G115S_IN) $(PNR) flow/final.tcl >$(G115S_ABS)/7_final.log 2>&1 || (tail -20 $(G115S_ABS)/7_final.log; exit 1)
+
+# ECO ON THE ROUTED LAYOUT
+# The grade's hold padding on the extracted wires, with only the touched nets routed again.
+g115s: $(G115S_RUN)/8_eco.odb
+$(G115S_RUN)/8_eco.sha: $(G115S_COMMON) g115/eco.tcl $(G115S_RUN)/7_final.odb FORCE | $(G115S)/tree.done
+	$(inputs_hash)
+$(G115S_RUN)/8_eco.odb: $(G115S_RUN)/8_eco.sha
+	$(G115S_IN) $(PNR) $(abspath g115/eco.tcl) >$(G115S_ABS)/8_eco.log 2>&1 || (tail -20 $(G115S_ABS)/8_eco.log; exit 1)
+	grep '^eco:' $(G115S_RUN)/8_eco.log
+	cat $(G115S_RUN)/8_eco.rpt
+
+g115s-picture: $(G115S_RUN)/8_eco.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(G115S_RUN)/8_eco.def IMAGE=$(G115S_RUN)/layout.png RESOLUTION=0.25 \
+	    $(OPENROAD) flow/picture.tcl >$(G115S_RUN)/picture.log 2>&1
+
+# PATH CLASSES
+G115S_STAGE ?= 5_global_route
+g115s-paths: $(G115S_RUN)/$(G115S_STAGE).odb
+	($(G115S_IN) STAGE=$(G115S_STAGE) OUT=$(G115S_ABS)/$(G115S_STAGE).endpoints.rpt $(PNR) $(abspath g115/endpoints.tcl)) \
+	    >$(G115S_RUN)/$(G115S_STAGE).endpoints.log 2>&1 || (tail -20 $(G115S_RUN)/$(G115S_STAGE).endpoints.log; exit 1)
+	python3 g115/path_classes.py $(G115S_RUN)/$(G115S_STAGE).endpoints.rpt

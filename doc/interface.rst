@@ -466,8 +466,10 @@ beats, and ``hprot`` is ignored.
      - SAT
      - R, write one to clear
      - 0
-     - bits 7:0, element e of a readout left its 16-bit range; bits 31:8
-       read 0; added in release 1.1
+     - bits 7:0, element e of a readout left its 16-bit range, added in
+       release 1.1; bit 8 ``again``, an element clipped again before its bit
+       was cleared, added by ECO 2 (release 1.3, ``vdsp_tile_eco2``); the
+       bits above read 0
 
 Writes to read-only registers are ignored. Unmapped offsets, offsets that are
 not a multiple of 4 and ``hsize`` other than 2 get the ERROR response.
@@ -506,6 +508,37 @@ after the write, so a clip that happens between a read of SAT and the write
 that clears it is never lost. A read that bundles of slot u and later see
 returns the bits of readouts of slot u - 10 and earlier. A set and a clear of
 one bit in one cycle leave the bit set.
+
+Bit 8 (``again``) is added by ECO 2 and exists only in the layout
+``vdsp_tile_eco2`` of release 1.3. Releases 1.1 and 1.2 and the base layout
+``vdsp_tile_g115s`` read bits 31:8 as 0, and everything above holds for them
+as written. Bit 8 is set by a readout that clips an element e whose bit e is
+already 1 before that readout, that is, set by an earlier readout and not
+cleared since. Software then learns that a block clipped again before the
+first clip was cleared, and that a scale chosen from SAT did not cover it.
+Bit 8 follows the rules of bits 7:0:
+
+* A readout of slot t sets it at the end of slot t + 8, together with its own
+  bits, and tests bit e as it stands before that cycle. A readout that clips
+  only elements whose bits are 0 leaves bit 8 alone.
+* A write clears it when bit 8 of the written value is 1, with the same slot
+  boundary as bits 7:0. A set and a clear in one cycle leave it set.
+* It is reset to 0 by ``rst_n`` and is not affected by ``hresetn``.
+* Bits 31:9 read 0.
+
+For example, two readouts that clip element 5 with no clear between them
+leave SAT at 0x120. If software reads 0x020 after the first and writes it
+back before the second, so that the first readout lies at slot u - 10 or
+earlier and the second at slot u - 9 or later, SAT ends at 0x020.
+
+In ECO 2, bits 7:0 are clocked behind the control root gate, while bit 8 is a
+spare flop on an ungated leaf of the core clock. The RTL therefore writes bit
+8 on the ungated clock ``clk`` with an explicit hold, so its next state is its
+own value in every cycle without a set or a clear. A set needs a readout and
+a clear needs an applied write, and both open the control gate, so bit 8
+changes only in cycles in which the control gate is open, the same cycles as
+bits 7:0. An assertion in the RTL checks this in every testbench run. The
+ports see no difference.
 
 Resets
 ------

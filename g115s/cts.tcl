@@ -80,6 +80,7 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
+aim_sample_port $sample_port_aim
 unset_dont_use $slvt_cells
 set_dont_use $dont_use_cells
 
@@ -91,6 +92,7 @@ repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 write_stage 4_cts
+aim_sample_port 0
 
 source flow/reports.tcl
 report_stage 4_cts

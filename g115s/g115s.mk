@@ -79,10 +79,10 @@ $(G115S_RUN)/4_cts.odb: $(G115S_RUN)/4_cts.sha
 
 # GLOBAL ROUTE
 g115s-global-route: $(G115S_RUN)/5_global_route.odb
-$(G115S_RUN)/5_global_route.sha: $(G115S_COMMON) flow/global_route.tcl $(G115S_RUN)/4_cts.odb FORCE | $(G115S)/tree.done
+$(G115S_RUN)/5_global_route.sha: $(G115S_COMMON) g115s/global_route.tcl $(G115S_RUN)/4_cts.odb FORCE | $(G115S)/tree.done
 	$(inputs_hash)
 $(G115S_RUN)/5_global_route.odb: $(G115S_RUN)/5_global_route.sha
-	$(G115S_IN) $(PNR) flow/global_route.tcl >$(G115S_ABS)/5_global_route.log 2>&1 \
+	$(G115S_IN) $(PNR) $(abspath g115s/global_route.tcl) >$(G115S_ABS)/5_global_route.log 2>&1 \
 	    || (tail -20 $(G115S_ABS)/5_global_route.log; exit 1)
 	cat $(G115S_RUN)/5_global_route.rpt
 

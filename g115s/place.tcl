@@ -13,6 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The flow leaves the scan enable free, so that shift paths are buffered and repaired
 # as well; the reports below put functional mode back.
 unset_case_analysis [get_ports scan_en]
+aim_sample_port $sample_port_aim
 
 # STITCHING
 # The first placement and the spare clusters come from the stages before.
@@ -36,6 +37,7 @@ repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose
 write_stage 3_place
+aim_sample_port 0
 
 # REPORTS
 source flow/reports.tcl

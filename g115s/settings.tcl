@@ -110,3 +110,17 @@ set spare_north_pitch 26.0
 # Each entry's gate is cloned for every group of at most this many of its registers, and
 # the clones sit among their registers at the tree's leaves instead of at its root.
 set entry_gate_group 32
+set sample_port_budget 430      ;# ps, smp_valid's input delay in func.sdc
+set sample_port_aim 60          ;# ps past it for placement, the tree and global routing
+set sample_region_cells {
+    u_sample_buffer.g_entry* u_sample_buffer.count* u_sample_buffer.write_pointer*
+    u_sample_buffer.smp_ready*
+}
+
+# Placement, the tree and global routing aim past the sample port's budget on smp_valid, so
+# that the entry gates' enables keep their margin on any placement. Reports and sign-off
+# take the budget itself.
+proc aim_sample_port {extra} {
+    global sample_port_budget
+    set_input_delay {*}[at_mean_arrival core_clk] -max [expr {$sample_port_budget + $extra}] [get_ports smp_valid]
+}

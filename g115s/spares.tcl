@@ -304,6 +304,7 @@ for {set entry 0} {$entry < 4} {incr entry} {
             foreach pin {CLK ENA SE} {
                 [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
+            if {[$gate getGroup] ne "NULL"} { [$gate getGroup] addInst $clone }
             set net [odb::dbNet_create $block "[$gated getName]_clone$number"]
             $net setSigType CLOCK
             [$clone findITerm GCLK] connect $net

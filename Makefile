@@ -352,3 +352,4 @@ FORCE:
 include eco/eco1.mk
 include g115/g115.mk
 include g115s/g115s.mk
+include eco/eco2.mk

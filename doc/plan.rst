@@ -377,3 +377,293 @@ count into ``tests/cases``. The self-checking testbench is written from the
 interface note and compares results and cycle counts exactly. Its workload run
 streams 64 back-to-back products and gives the activity for power, with an
 idle window after the load.
+
+Spare cells of the base
+-----------------------
+
+The tape-out base ``vdsp_tile_g115s`` carries identical clusters of spare
+cells in every standard-cell area, so that a later change can be made in
+metal alone. Each cluster holds 16 spare cells and a tie cell in two rows,
+one site apart, in a footprint of 4.21 x 0.54 um. Every gate input and each
+flop's D is on the cluster's tie net, gate outputs are open, and the flops
+sit on ungated leaves of the core clock and in scan chains 0 to 14.
+
+The figures below come from two sources. The fan-in cones are counted on the
+G115 grade's synthesized netlist, from which the base is built, with
+``g115s/control_cones.py``. Placement figures are from the base's routed
+layout ``8_eco.def`` whose digest heads the spare map (sha256
+``ce7849c5a8241475``), and from its placed layout ``3_place.def`` of the
+same run.
+
+Mix
+~~~
+
+We count the cells by function in two places. The first is the fan-in cones
+of the control registers: ``u_config``, ``u_ahb_slave``,
+``u_clock_control``, ``u_issue``, the reset copies, and the counts, pointers
+and handshake flops of the sample, bundle and result buffers. Each cone is
+traced from a register's D pin back to registers, ports and macro outputs,
+and a gate shared by several cones counts once. The second is ECO 1's change
+as its edit script adds it. For comparison the table also gives ECO 2's
+proposed mapping (*ECO 2: SAT bit 8 (again)*, "Existing nets") and the
+cluster.
+
+.. list-table:: Cells by function
+   :header-rows: 1
+
+   * - function
+     - control cones, 324 registers
+     - next state, 260 registers
+     - ECO 1 added
+     - ECO 2 mapping
+     - a cluster
+   * - INV
+     - 619
+     - 453
+     - 89
+     - 1
+     - 2
+   * - BUF, HB
+     - 9
+     - 7
+     - 0
+     - 0
+     - 2
+   * - NAND2
+     - 13
+     - 8
+     - 11
+     - 1
+     - 2
+   * - NOR2
+     - 32
+     - 31
+     - 29
+     - 2
+     - 2
+   * - AND2
+     - 70
+     - 59
+     - 71
+     - 1
+     - 1
+   * - OR2
+     - 84
+     - 58
+     - 58
+     - 5
+     - 1
+   * - AND3 to AND5
+     - 110
+     - 74
+     - 101
+     - 0
+     - 0
+   * - OR3 to OR5
+     - 62
+     - 55
+     - 81
+     - 0
+     - 0
+   * - AO (AO21, AO32, AO221 and others)
+     - 415
+     - 306
+     - 882
+     - 0
+     - 1
+   * - OA (OA21, OA211, OA332 and others)
+     - 275
+     - 57
+     - 96
+     - 0
+     - 1
+   * - AOI
+     - 15
+     - 7
+     - 10
+     - 1
+     - 1
+   * - OAI
+     - 46
+     - 30
+     - 4
+     - 4
+     - 1
+   * - XOR, XNOR, FA, MAJ
+     - 12
+     - 12
+     - 4
+     - 0
+     - 0
+   * - flops
+     - 324
+     - 260
+     - 37
+     - 1
+     - 2
+   * - gates in all
+     - 1,762
+     - 1,157
+     - 1,436
+     - 15
+     - 14
+
+The next-state column leaves out the read data registers
+(``u_config.cfg_rdata`` and ``u_ahb_slave.hrdata``), whose cones are the wide
+select trees of the register map and hold all but one of the 175 OA332
+cells.
+
+* Synthesis builds the control logic from inverters (39% of the next-state
+  gates) and AND-OR cells (26%, mostly AO32 and AO21). Every flop of the
+  netlist gives QN only, so synthesis inverts where it needs the true value,
+  and a register with an enable becomes an AND-OR of the enable, the new
+  value and the old one.
+* A hand-mapped change takes the polarity that is at hand and uses NAND,
+  NOR, AOI and OAI instead. ECO 2's mapping needs one inverter in 15 gates.
+* ECO 1's change is 61% AO cells. That share comes from the diff tool, which
+  copied the resynthesized read mux cones, and not from its function, which is
+  37 flops with their set, clear and read terms.
+* ECO 2's mapping takes five OR2 and four OAI22. With one of each in a
+  cluster, the change draws on at least five clusters.
+
+The mix as implemented is the one that the flow settings list:
+
+.. list-table:: Cluster
+   :header-rows: 1
+
+   * - cells
+     - master
+     - use
+   * - 2
+     - ``NAND2x1``
+     - gates of a next-state or select term
+   * - 2
+     - ``NOR2x1``
+     -
+   * - 1 each
+     - ``AND2x2``, ``OR2x2``
+     -
+   * - 1 each
+     - ``AOI22x1``, ``OAI22x1``
+     - two levels in one cell, on inverted inputs
+   * - 1 each
+     - ``AO21x1``, ``OA21x2``
+     - hold or load of an enabled register
+   * - 2
+     - ``INVx1``
+     - polarity
+   * - 1
+     - ``BUFx4``
+     - driver of a long new wire, since no cell may be sized
+   * - 1
+     - ``HB1xp67``
+     - hold delay on a short new path at FF
+   * - 2
+     - ``SDFHx1``
+     - the netlist's own scan flop, on an ungated core-clock leaf
+   * - 1
+     - ``TIELOx1``
+     - the tie net of the cluster, not a spare
+
+All are LVT, as the synthesized netlist is. The requirement's minimum list
+fixes 12 of the 16 cells, and the four free places hold the second NAND2 and
+NOR2, AO21 and OA21.
+
+The histogram would fill those four places differently. It gives NAND2 and
+NOR2 together less than 4% of the next-state gates, against 4 of the
+cluster's 14 gates, and it gives AND-OR cells a quarter, against one AO21.
+By the histogram the free places would hold a second AO cell (AO22 or AO32),
+a second OR2, which also halves the clusters that ECO 2's mapping draws on,
+and a three-input AND or OR, which the cluster does not have at all. The
+second inverter stays, but not the four or five that the inverter share
+suggests, for the reason given above. We keep the implemented mix for this
+base, because it is placed and routed with it, and every function can still
+be built from NAND2, NOR2 and INV. ECO 2's mapping onto the base is the test
+of that choice. A later base should take the histogram's mix.
+
+Pitch
+~~~~~
+
+The requirement is that no point of a standard-cell row lies more than 25 um
+(x plus y) from a cell of a cluster. For a cluster of width w = 4.21 um and
+height h = 0.54 um on a grid of pitch px by py, the farthest point is the
+middle of a grid cell, so::
+
+   (px - w) / 2 + (py - h) / 2 <= 25 um, that is px + py <= 54.75 um.
+
+* Vertical strips (the west and east edges, 7.56 um wide, and the four pin
+  channels, 7.83 um wide) take one column of clusters. A point at the strip's
+  edge is at most (7.83 - 4.21) / 2 = 1.81 um off in x, so the reach allows a
+  pitch of 2 x (25 - 1.81) + 0.54 = 46.9 um along the strip.
+* The centre, 78.5 um wide between the inner bank columns, allows three
+  columns at 26.2 um with rows at 28.5 um.
+* The north strip, 33.75 um tall above the macro rows, allows one row at
+  mid-height with a pitch of about 21 um.
+
+The reach alone would then need about 60 clusters (24 in the strips, 21 in
+the centre and 13 in the north strip), an estimate from these pitches and not
+a placed trial. That is 960 spare cells, or 0.8% of the final netlist,
+below the required 1%. The count, not the reach, sets the density, so the
+grid is tighter than the reach needs:
+
+.. list-table:: Grid of the routed base
+   :header-rows: 1
+
+   * - area
+     - grid
+     - clusters
+     - worst point within the area
+   * - six vertical strips
+     - one column, 29.97 um pitch
+     - 36
+     - 16.8 um, at the south ends
+   * - centre
+     - four columns at 19.6 um, rows at 20 um
+     - 36
+     - 17.9 um, at the south edge
+   * - north strip
+     - rows at y = 186.3 and 203.6 um, 26 um pitch, offset by 13 um
+     - 20
+     - 24.35 um, at the north-east corner
+   * - north-west corner
+     - added by the reach search of the spare stage
+     - 1
+     -
+
+The centre's 26 um setting gives four columns, because the stage rounds the
+column count of the 78.5 um width up. The staggered north rows leave both
+north corners far from a cluster. The spare stage adds one cluster at the
+north-west corner, and the north-east corner is the worst point of the
+layout.
+
+.. list-table:: Spare check of the base
+   :header-rows: 1
+
+   * - layout
+     - worst reach
+     - spare cells
+     - netlist instances
+     - share
+   * - ``3_place.def``
+     - 24.35 um at (274.97, 189.81)
+     - 1,488 in 93 clusters
+     - 96,361
+     - 1.54%
+   * - ``8_eco.def``
+     - 24.35 um at (274.97, 189.81)
+     - 1,488 in 93 clusters
+     - 117,074
+     - 1.27%
+
+The netlist grows by 20,700 instances between placement and the final
+layout, almost all of them hold buffers, so the share must be judged on the
+final netlist. Against all 252,310 components of the final layout, fill and
+taps included, the spares are 0.59%. The clusters take 188 um2, 1.1% of the
+cell area. Another 31,700 instances would bring the share below 1%.
+
+The spare check (``make g115s-spare-check``) reads these figures from the
+layout's DEF. It samples both edges of every row every 0.486 um and leaves
+out row parts under a macro grown by its 1.08 um halo. The rows of the base
+are already cut at the halos, so nothing is left out. The spare map
+(``make g115s-spare-map``) is written from the same DEF and is generated
+again whenever the base's layout changes.

@@ -145,6 +145,8 @@ for x0, y0, x1, site, orient, row_name in layout.rows:
         xs = np.append(np.arange(ix0, ix1, step), ix1)
         for y in (y0, y1):
             points.append(np.stack([xs, np.full_like(xs, y)], axis=1))
+if not points:
+    stop(f"{args.def_path}: no standard-cell row outside the macros")
 points = np.concatenate(points)
 
 limit = reach_limit * units

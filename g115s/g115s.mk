@@ -121,3 +121,32 @@ g115s-paths: $(G115S_RUN)/$(G115S_STAGE).odb
 	($(G115S_IN) STAGE=$(G115S_STAGE) OUT=$(G115S_ABS)/$(G115S_STAGE).endpoints.rpt $(PNR) $(abspath g115/endpoints.tcl)) \
 	    >$(G115S_RUN)/$(G115S_STAGE).endpoints.log 2>&1 || (tail -20 $(G115S_RUN)/$(G115S_STAGE).endpoints.log; exit 1)
 	python3 g115/path_classes.py $(G115S_RUN)/$(G115S_STAGE).endpoints.rpt
+
+# SPARE CELLS
+G115S_SPARE_DEF ?= $(G115S_RUN)/8_eco.def
+G115S_SPARE_WORK ?= $(G115S)/spare_check
+G115S_SPARE_CHECK = python3 g115s/check_spares.py --kit $(KIT) --settings g115s/settings.tcl
+
+.PHONY: g115s-spare-check g115s-spare-check-bad g115s-spare-map
+g115s-spare-check: $(G115S_RUN)/8_eco.odb
+	$(G115S_SPARE_CHECK) --def $(G115S_SPARE_DEF)
+
+# A cluster of the west strip deleted leaves a 60 um gap, and a gate input moved to the next
+# cluster's tie net must fail the check on the item concerned.
+g115s-spare-check-bad: $(G115S_RUN)/8_eco.odb
+	mkdir -p $(G115S_SPARE_WORK)
+	python3 g115s/spare_faults.py --def $(G115S_SPARE_DEF) --drop-cluster 002 --out $(G115S_SPARE_WORK)/dropped.def
+	$(G115S_SPARE_CHECK) --def $(G115S_SPARE_WORK)/dropped.def >$(G115S_SPARE_WORK)/dropped.log; test $$? -eq 1
+	cat $(G115S_SPARE_WORK)/dropped.log
+	grep -q '^spares: reach: FAIL' $(G115S_SPARE_WORK)/dropped.log
+	python3 g115s/spare_faults.py --def $(G115S_SPARE_DEF) --move-input spare_c003_06_aoi22x1/B2 --to spare_c004_tie_lo \
+	    --out $(G115S_SPARE_WORK)/rewired.def
+	$(G115S_SPARE_CHECK) --def $(G115S_SPARE_WORK)/rewired.def >$(G115S_SPARE_WORK)/rewired.log; test $$? -eq 1
+	cat $(G115S_SPARE_WORK)/rewired.log
+	grep -q '^spares: ties: FAIL' $(G115S_SPARE_WORK)/rewired.log
+	rm $(G115S_SPARE_WORK)/dropped.def $(G115S_SPARE_WORK)/rewired.def
+	@echo "spare check: fails on both bad layouts"
+
+# The spare map is committed with the base and written again whenever its layout changes.
+g115s-spare-map: $(G115S_RUN)/8_eco.odb
+	python3 g115s/spare_map.py --def $(G115S_SPARE_DEF) --kit $(KIT) --out g115s/spare_map.csv

@@ -1,0 +1,95 @@
+# METAL-ONLY LAYOUT OF ECO 2
+# The spare-cell base's final layout is only read. The netlist change is written onto its
+# spares, the changed nets are routed in a scratch session with every other net held, and
+# their wiring is spliced into the patched layout.
+ECO2_LAYOUT = $(ECO2)/layout
+ECO2_BASE = $(G115S_RUN)/8_eco
+ECO2_LEF = $(KIT)/lef/tech.lef
+ECO2_ENV = KIT=$(KIT) RUN=$(ECO2_LAYOUT) THREADS=$(THREADS) ECO2_BASE=$(ECO2_BASE).odb ECO2_OUT=$(ECO2_LAYOUT)
+ECO2_PYTHON = eco/eco2/def_reader.py eco/eco2/scratch_def.py eco/eco2/splice.py
+
+.PHONY: eco2-edits eco2-layout eco2-check eco2-compare eco2-compare-bad eco2-equiv eco2-signoff-draft
+
+# NETLIST CHANGE
+# Spares chosen on the base's placement, the edit list and its summaries.
+eco2-edits: $(ECO2_LAYOUT)/edits.tcl
+$(ECO2_LAYOUT)/edits.sha: eco/eco2/netlist_change.tcl eco/eco2/edit_procs.tcl g115s/settings.tcl flow/load.tcl \
+    g115s/constraints/func.sdc $(ECO2_BASE).odb FORCE
+	$(inputs_hash)
+$(ECO2_LAYOUT)/edits.tcl: $(ECO2_LAYOUT)/edits.sha
+	$(ECO2_ENV) $(PNR) eco/eco2/netlist_change.tcl >$(ECO2_LAYOUT)/netlist_change.log 2>&1 \
+	    || (tail -20 $(ECO2_LAYOUT)/netlist_change.log; exit 1)
+	grep '^netlist change:' $(ECO2_LAYOUT)/netlist_change.log
+	cat $(ECO2_LAYOUT)/netlist_change.rpt
+
+# PATCHED LAYOUT
+# The base with the edits: new nets unrouted, nets that lost a pin unwired, tapped nets as
+# they were.
+$(ECO2_LAYOUT)/patched.def: $(ECO2_LAYOUT)/edits.tcl eco/eco2/patch.tcl
+	$(ECO2_ENV) $(PNR) eco/eco2/patch.tcl >$(ECO2_LAYOUT)/patch.log 2>&1 || (tail -20 $(ECO2_LAYOUT)/patch.log; exit 1)
+	grep '^patch:' $(ECO2_LAYOUT)/patch.log
+
+# ROUTING
+# Only the changed nets are routed, on M2 to M4, and each tapped net through a branch net.
+$(ECO2_LAYOUT)/routed.def: $(ECO2_LAYOUT)/patched.def eco/eco2/route.tcl $(ECO2_PYTHON)
+	python3 eco/eco2/scratch_def.py --def $(ECO2_LAYOUT)/patched.def --lef $(ECO2_LEF) \
+	    --pins $(ECO2_LAYOUT)/tapped_pins.txt --out $(ECO2_LAYOUT)/scratch.def --tcl $(ECO2_LAYOUT)/scratch.tcl \
+	    >$(ECO2_LAYOUT)/scratch.log
+	$(ECO2_ENV) $(PNR) eco/eco2/route.tcl >$(ECO2_LAYOUT)/route.log 2>&1 || (tail -20 $(ECO2_LAYOUT)/route.log; exit 1)
+	grep '^route:' $(ECO2_LAYOUT)/route.log
+
+# SPLICE AND FINAL LAYOUT
+eco2-layout: $(ECO2_LAYOUT)/8_eco2.odb
+$(ECO2_LAYOUT)/8_eco2.def: $(ECO2_LAYOUT)/routed.def
+	python3 eco/eco2/splice.py --patched $(ECO2_LAYOUT)/patched.def --scratch $(ECO2_LAYOUT)/scratch.def \
+	    --routed $(ECO2_LAYOUT)/routed.def --nets $(ECO2_LAYOUT)/nets.tcl --pins $(ECO2_LAYOUT)/tapped_pins.txt \
+	    --lef $(ECO2_LEF) --out $@.new >$(ECO2_LAYOUT)/splice.log || (tail -20 $(ECO2_LAYOUT)/splice.log; exit 1)
+	mv $@.new $@
+	tail -1 $(ECO2_LAYOUT)/splice.log
+$(ECO2_LAYOUT)/8_eco2.odb: $(ECO2_LAYOUT)/8_eco2.def eco/eco2/final.tcl flow/reports.tcl
+	$(ECO2_ENV) $(PNR) eco/eco2/final.tcl >$(ECO2_LAYOUT)/final.log 2>&1 || (tail -20 $(ECO2_LAYOUT)/final.log; exit 1)
+	grep '^final:' $(ECO2_LAYOUT)/final.log
+	cat $(ECO2_LAYOUT)/8_eco2.rpt
+
+# The router's check of the ECO layout must leave its report empty, and the wiring check
+# must find no open, dead end, loop or overlap.
+eco2-check: $(ECO2_LAYOUT)/8_eco2.odb
+	@if [ -s $(ECO2_LAYOUT)/8_eco2.drc.rpt ]; then \
+	    echo "eco2-check: FAIL $$(grep -c '^violation type' $(ECO2_LAYOUT)/8_eco2.drc.rpt) violations in $(ECO2_LAYOUT)/8_eco2.drc.rpt"; \
+	    exit 1; fi
+	@grep -q '^final: check_wiring finds 0 faults' $(ECO2_LAYOUT)/final.log \
+	    || { echo "eco2-check: FAIL $$(grep '^final: check_wiring' $(ECO2_LAYOUT)/final.log)"; exit 1; }
+	@echo "eco2-check: PASS the routing report is empty and the wiring check finds no fault"
+
+# COMPARISON WITH THE BASE
+eco2-compare: $(ECO2_LAYOUT)/8_eco2.def eco/eco2/compare_layout.py eco/eco2/def_reader.py
+	python3 eco/eco2/compare_layout.py --base $(ECO2_BASE).def --eco $(ECO2_LAYOUT)/8_eco2.def --lef $(ECO2_LEF) \
+	    --report $(ECO2_LAYOUT)/compare.rpt
+
+# The comparison must reject a copy with one M5 wire moved, of a tapped net and of an
+# untouched one.
+eco2-compare-bad: $(ECO2_LAYOUT)/8_eco2.def eco/eco2/compare_layout.py eco/eco2/bad_layout.py
+	@for tapped in $$(sed -n 's/^set eco2_tapped_nets {\([^ ]*\).*/\1/p' $(ECO2_LAYOUT)/nets.tcl) ""; do \
+	    net=$$(python3 eco/eco2/bad_layout.py --def $(ECO2_LAYOUT)/8_eco2.def $${tapped:+--net $$tapped} \
+	        --out $(ECO2_LAYOUT)/bad.def | sed -n 's/^bad layout: moved an M5 wire of \([^ ]*\):.*/\1/p'); \
+	    [ -n "$$net" ] || { echo "eco2-compare-bad: no M5 wire to move"; exit 1; }; \
+	    if python3 eco/eco2/compare_layout.py --base $(ECO2_BASE).def --eco $(ECO2_LAYOUT)/bad.def --lef $(ECO2_LEF) \
+	        >$(ECO2_LAYOUT)/compare_bad.log; then \
+	        echo "eco2-compare-bad: FAIL the comparison passed a moved M5 wire of $$net"; exit 1; fi; \
+	    grep -q "net $$net: wiring on V4 and above differs" $(ECO2_LAYOUT)/compare_bad.log \
+	        || { echo "eco2-compare-bad: FAIL the comparison failed, but not on $$net"; exit 1; }; \
+	    echo "eco2-compare-bad: PASS the comparison rejects a moved M5 wire of $$net"; \
+	done
+	rm -f $(ECO2_LAYOUT)/bad.def
+
+# EQUIVALENCE
+# The ECO netlist against the patched RTL, with scan_en held low and without scan_out.
+eco2-equiv: $(ECO2_LAYOUT)/8_eco2.odb
+	$(EQUIV_ENV) RTL_FILES="$(ECO2_RTL)" HOLD=scan_en=0 REMOVE_PORTS=scan_out \
+	    tools/equiv.sh $(ECO2_LAYOUT)/8_eco2.v $(ECO2)/synth/stages build/equiv/eco2/equiv_layout
+
+# SIGN-OFF DRAFT
+# Only the frozen and equivalence checks, each run in its own folder.
+eco2-signoff-draft: $(ECO2_LAYOUT)/8_eco2.odb
+	$(SIGNOFF) validate eco/eco2/signoff_draft.toml
+	$(SIGNOFF) run eco/eco2/signoff_draft.toml --only frozen,equiv -j 4 --out build/signoff/eco2_draft

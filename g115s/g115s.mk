@@ -1,8 +1,8 @@
 # SPARE-CELL BASE G115S
 # The grade's function and synthesis, implemented again with spare-cell clusters after the
-# first placement, cloned sample entry gates and scan_en timed in the shift mode. The stages
-# run in a generated tree, as the grade's do, and start from the grade's scan database, which
-# holds the same netlist, floorplan and scan flops.
+# first placement, the sample port held to the west strip and scan_en timed in the shift
+# mode. The stages run in a generated tree, as the grade's do, and start from the grade's
+# scan database, which holds the same netlist, floorplan and scan flops.
 G115S = build/g115s
 G115S_TREE = $(G115S)/tree
 G115S_RUN = $(G115S)/flow
@@ -102,12 +102,12 @@ $(G115S_RUN)/7_final.odb: $(G115S_RUN)/7_final.sha
 	$(G115S_IN) $(PNR) flow/final.tcl >$(G115S_ABS)/7_final.log 2>&1 || (tail -20 $(G115S_ABS)/7_final.log; exit 1)
 
 # ECO ON THE ROUTED LAYOUT
-# The grade's hold padding on the extracted wires, with only the touched nets routed again.
+# Slew repair and hold padding on the extracted wires, with only the touched nets routed again.
 g115s: $(G115S_RUN)/8_eco.odb
-$(G115S_RUN)/8_eco.sha: $(G115S_COMMON) g115/eco.tcl $(G115S_RUN)/7_final.odb FORCE | $(G115S)/tree.done
+$(G115S_RUN)/8_eco.sha: $(G115S_COMMON) g115s/eco.tcl $(G115S_RUN)/7_final.odb FORCE | $(G115S)/tree.done
 	$(inputs_hash)
 $(G115S_RUN)/8_eco.odb: $(G115S_RUN)/8_eco.sha
-	$(G115S_IN) $(PNR) $(abspath g115/eco.tcl) >$(G115S_ABS)/8_eco.log 2>&1 || (tail -20 $(G115S_ABS)/8_eco.log; exit 1)
+	$(G115S_IN) $(PNR) $(abspath g115s/eco.tcl) >$(G115S_ABS)/8_eco.log 2>&1 || (tail -20 $(G115S_ABS)/8_eco.log; exit 1)
 	grep '^eco:' $(G115S_RUN)/8_eco.log
 	cat $(G115S_RUN)/8_eco.rpt
 
@@ -127,7 +127,7 @@ G115S_SPARE_DEF ?= $(G115S_RUN)/8_eco.def
 G115S_SPARE_WORK ?= $(G115S)/spare_check
 G115S_SPARE_CHECK = python3 g115s/check_spares.py --kit $(KIT) --settings g115s/settings.tcl
 
-.PHONY: g115s-spare-check g115s-spare-check-bad g115s-spare-map
+.PHONY: g115s-spare-check g115s-spare-check-bad g115s-spare-map g115s-equiv g115s-flow-check
 g115s-spare-check: $(G115S_RUN)/8_eco.odb
 	$(G115S_SPARE_CHECK) --def $(G115S_SPARE_DEF)
 
@@ -150,3 +150,25 @@ g115s-spare-check-bad: $(G115S_RUN)/8_eco.odb
 # The spare map is committed with the base and written again whenever its layout changes.
 g115s-spare-map: $(G115S_RUN)/8_eco.odb
 	python3 g115s/spare_map.py --def $(G115S_SPARE_DEF) --kit $(KIT) --out g115s/spare_map.csv
+
+# EQUIVALENCE
+# The base's final netlist against the grade's RTL, with scan_en held low and without
+# scan_out. The spare cells drive nothing.
+g115s-equiv: $(G115S_RUN)/8_eco.odb $(G115_RUN)/0_synth.v
+	$(EQUIV_ENV) RTL_FILES="$(G115_RTL)" HOLD=scan_en=0 REMOVE_PORTS=scan_out \
+	    tools/equiv.sh $(G115S_RUN)/8_eco.v $(G115_RUN)/synth/stages build/equiv/g115s/equiv_final
+
+g115s-early: $(G115S_RUN)/3_place.odb
+	$(SIGNOFF) run signoff/$(TOP)_g115s.toml --early $(G115S_RUN)/3_place.def -j 4 --out build/signoff/g115s_early
+
+# FLOW CHECK
+# Every stage log at the grade's period, then the flow's own check of constraints, supplies
+# and routing in both modes.
+g115s-flow-check: $(G115S_RUN)/8_eco.odb
+	python3 g115/check_period.py --run $(G115S_RUN) --period $(G115_PERIOD) \
+	    --synthesis "$$(tools/synth_period.sh $(G115_RUN)/0_synth.log)"
+	@status=0; for mode in func shift; do \
+	    log=$(G115S_ABS)/flow_check.$$mode.log; \
+	    ($(G115S_IN) PENDING=$(abspath signoff/pending) STAGE=8_eco MODE=$$mode $(PNR) flow/flow_check.tcl) >$$log 2>&1 || status=1; \
+	    grep -E '^(PASS|OPEN|FAIL) |^flow check' $$log || { tail -5 $$log; status=1; }; \
+	done; exit $$status

@@ -11,8 +11,7 @@ unset_case_analysis [get_ports scan_en]
 
 # SAMPLE PORT REGION
 # The sample buffer's entries, their gates and the registers that smp_valid reaches stay in
-# the west strip beside the stream's pins, so that the entry gates' enable is short and each
-# clone of a gate clocks a compact group.
+# the west strip beside the stream's pins, so that the entry gates' enables are short.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

@@ -82,6 +82,7 @@ set hold_cells {HB*xp67_ASAP7_75t_L}
 # ECO
 # Timing comes from extracted wires there, so a smaller hold margin serves.
 set eco_hold_margin 5
+set eco_slew_margin 5           ;# percent, for the base's ECO stage
 
 # ROUTING
 # Each flavour needs its own fillers, since its implant must continue into the gaps.
@@ -90,8 +91,8 @@ set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 # SPARE CELLS
 # Identical clusters on a regular grid of each standard-cell area. The vertical strips
 # (west and east edges and the four pin channels) get one column of clusters, the centre
-# three columns and the north strip two staggered rows. The pitches keep every row point
-# within 25 um (x plus y) of a cluster. Every cell is LVT.
+# columns no more than 26 um apart and the north strip two staggered rows. The pitches keep
+# every row point within 25 um (x plus y) of a cluster. Every cell is LVT.
 set spare_masters {
     NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
     AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L
@@ -106,10 +107,10 @@ set spare_strip_pitch 30.0     ;# um along a vertical strip
 set spare_centre_pitch {26.0 20.0}
 set spare_north_pitch 26.0
 
-# SAMPLE BUFFER ENTRY GATES
-# Each entry's gate is cloned for every group of at most this many of its registers, and
-# the clones sit among their registers at the tree's leaves instead of at its root.
-set entry_gate_group 32
+# SAMPLE PORT
+# The sample buffer's entries, their gates and the registers that smp_valid reaches are held
+# to the west strip beside the stream's pins. The entry gates stay there, off the root
+# gates' block, so that their enables are short and the tree clocks them later than its root.
 set sample_port_budget 430      ;# ps, smp_valid's input delay in func.sdc
 set sample_port_aim 60          ;# ps past it for placement, the tree and global routing
 set sample_region_cells {

@@ -10,7 +10,9 @@ reviewed the same way, by a reviewer who had no part in it, and gave E1-1 to
 E1-5. R3-1 is a finding on the hand-off of release 1.0. The plan of the speed
 grade G115 (release 1.2) was reviewed the same way and gave G1-1 to G1-5. B-1
 to B-3 are weaknesses of the release 1.1 bench found while the grade was
-built; the bench is locked, so each is covered outside it. The last column names
+built; the bench is locked, so each is covered outside it. The plan of the
+spare-cell base and ECO 2 (release 1.3) was reviewed the same way and gave
+M1-1 to M1-5. The last column names
 the bench run (``+test=NAME`` of the testbench), kernel case (``tests/cases``)
 or layout run that covers each row. The ECO's bench run ``saturation`` is
 part of the bench patch in ``eco/eco1``.
@@ -285,3 +287,61 @@ part of the bench patch in ``eco/eco1``.
      - Not changed, since the bench is locked. The locked seeds do not hit
        it at either period.
      - open; listed in the README
+   * - M1-1
+     - ECO 2 adds loads to existing nets (the clip flags, SAT bits, the
+       SAT write term). Routing a tapped net again whole, as ECO 1's layout
+       script does, removes its M5 to M7 wires and V4 vias, so the held
+       upper masks change.
+     - serious
+     - ECO 2's routing holds every other net's wiring. A tapped net keeps
+       all of its wires and gains only a branch from one of its M1 to M4
+       shapes or pins.
+     - ``[frozen]`` of ``signoff/vdsp_tile_eco2.toml`` with V4 to V8 and M5
+       to M9 held; ``make eco2-compare`` (every tapped net's shapes on V4
+       and above equal to the base's) and ``make eco2-compare-bad``
+   * - M1-2
+     - SAT bits 7:0 are clocked behind the control root gate and every
+       spare flop sits on an ungated leaf. Written in the same process as
+       bits 7:0, bit 8's reference next state is ``enable ? f : q`` and the
+       netlist's is ``f``, so the equivalence proof fails whenever a readout
+       lands with the gate closed.
+     - serious
+     - The patched RTL writes bit 8 on the ungated core clock with its hold
+       in its next state. The assertion ``again_gated`` checks that it
+       changes only while the control gate's enable is high.
+     - ``make eco2-equiv`` and ``make eco2-equiv-synth``; ``again_gated``
+       in every run of ``make eco2-bench``; ``make eco2-assertion-mutant``
+   * - M1-3
+     - The ECO 1 diff tool copies the resynthesized cone until a net that
+       is proved equal, about 180 gates a bit at the read mux, far beyond
+       one cluster of spares, and it draws on the whole library.
+     - serious
+     - ECO 2's change is written from the patched RTL in spare masters (the
+       flop, its next-state gates and one OR ahead of read data bit 8) and
+       proved equal to the patched synthesis. It was mapped onto a trial
+       of the base before the base was frozen.
+     - the mapping trial in ``runs/g115s.rst``; ``make eco2-equiv``
+   * - M1-4
+     - With ``scan_en`` free in ``shift``, chain 15's SE pins on ``hclk``
+       fall under the core-to-fabric bound and the false hold path, so
+       their hold is never checked. The functional crossings appear in
+       ``shift``, where none is listed, and the shift models gain
+       ``scan_en`` arcs that the hand-off arc check rejects.
+     - serious
+     - ``scan_en`` has the shift budget against ``core_clk`` and, added,
+       against ``fab_clk``. The shift mode's crossings are listed. The
+       integration notes name the four ``scan_en`` arcs of the shift
+       models, and the base's arc check allows exactly those.
+     - the base's and ECO 2's sign-off at SS and FF in ``shift``; their
+       crossings check; ``make eco2-handoff`` and
+       ``make g115s-handoff-arcs-bad``
+   * - M1-5
+     - The locked ``saturation`` run clips element 5 again after its
+       clearing write, so on ECO 2 SAT reads 0x120 where the run expects
+       0x20, and the run fails.
+     - serious
+     - ECO 2's bench patch takes the expected SAT values of the existing
+       runs from the patched bench model. ``eco/eco2/bench_changes.rst``
+       lists every check that changes (eight in ``saturation``, not one).
+     - ``saturation`` and ``again`` in ``make eco2-bench``; the base runs
+       the locked bench unchanged

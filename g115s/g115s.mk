@@ -127,7 +127,7 @@ G115S_SPARE_DEF ?= $(G115S_RUN)/8_eco.def
 G115S_SPARE_WORK ?= $(G115S)/spare_check
 G115S_SPARE_CHECK = python3 g115s/check_spares.py --kit $(KIT) --settings g115s/settings.tcl
 
-.PHONY: g115s-spare-check g115s-spare-check-bad g115s-spare-map g115s-equiv g115s-flow-check
+.PHONY: g115s-spare-check g115s-spare-check-bad g115s-spare-map g115s-equiv g115s-flow-check g115s-checks
 g115s-spare-check: $(G115S_RUN)/8_eco.odb
 	$(G115S_SPARE_CHECK) --def $(G115S_SPARE_DEF)
 
@@ -172,3 +172,24 @@ g115s-flow-check: $(G115S_RUN)/8_eco.odb
 	    ($(G115S_IN) PENDING=$(abspath signoff/pending) STAGE=8_eco MODE=$$mode $(PNR) flow/flow_check.tcl) >$$log 2>&1 || status=1; \
 	    grep -E '^(PASS|OPEN|FAIL) |^flow check' $$log || { tail -5 $$log; status=1; }; \
 	done; exit $$status
+
+# PROJECT CHECKS ON THE BASE'S LAYOUT
+# The outline check reads the grade's floorplan, which the base shares.
+g115s-checks: $(G115S_RUN)/8_eco.odb
+	@status=0; \
+	($(G115S_IN) DEF=$(G115_ABS)/1_floorplan.def $(OPENROAD) flow/check_outline.tcl) || status=1; \
+	($(G115S_IN) $(OPENROAD) flow/check_floorplan.tcl) || status=1; \
+	for run in $(SKEW_RUNS); do \
+	    mode=$${run%/*}; corner=$${run#*/}; log=$(G115S_ABS)/skew.$${mode}_$$corner.log; \
+	    ($(G115S_IN) DB=$(G115S_ABS)/8_eco.odb MODE=$$mode CORNER=$$corner $(PNR) flow/skew.tcl) >$$log 2>&1 || status=1; \
+	    grep '^skew' $$log || { tail -5 $$log; status=1; }; \
+	done; \
+	($(G115S_IN) NETLIST=$(G115S_ABS)/8_eco.v tclsh flow/slvt_share.tcl) || status=1; \
+	python3 tests/scan/run_scan.py --netlist $(G115S_RUN)/8_eco.v --record $(G115S_RUN)/3_place.log \
+	    --work $(G115S)/scan || status=1; \
+	$(G115S_SPARE_CHECK) --def $(G115S_SPARE_DEF) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP)_g115s.toml --only power -D window=load -j 4 --out build/signoff/g115s_power_load || status=1; \
+	$(SIGNOFF) run signoff/$(TOP)_g115s.toml --only power -D window=idle -j 4 --out build/signoff/g115s_power_idle || status=1; \
+	python3 tests/power/idle_ratio.py --load build/signoff/g115s_power_load/report.json \
+	    --idle build/signoff/g115s_power_idle/report.json || status=1; \
+	exit $$status

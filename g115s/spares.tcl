@@ -262,4 +262,27 @@ set instances [llength [$block getInsts]]
 puts [format "spares: %d clusters, %d spare cells, %.2f%% of %d instances now" \
     [llength $clusters] $spare_cells [expr {100.0 * $spare_cells / $instances}] $instances]
 
+# SAMPLE ENTRY GATES
+# Each entry's gate goes to the centre of its registers' box in the west strip, beside the
+# smp_valid pin. Left where the first placement put it, one gate read 55 ps less slack at
+# global routing.
+for {set entry 0} {$entry < 4} {incr entry} {
+    set gate [$block findInst "u_sample_buffer.g_entry\[$entry\].u_gate.u_cell"]
+    if {$gate eq "NULL"} { error "spares: no gate for sample entry $entry" }
+    set xs {}
+    set ys {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] eq $gate} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts [format "entry gates: sample entry %d, %d registers, gate at %.2f %.2f um" $entry [llength $xs] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 write_stage 3s_spares

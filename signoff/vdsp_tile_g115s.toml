@@ -74,6 +74,28 @@ from = ["u_ahb_slave.cfg_index", "u_ahb_slave.cfg_wdata", "u_ahb_slave.cfg_write
 modes = ["func"]
 reason = "address, data and direction are held from before the request rises until the acknowledge is seen, and the core applies them only after the synchronized request"
 
+# CROSSINGS IN SHIFT
+# scan_en is free in shift, so the functional handshake crosses there too. The search takes
+# scan_en as 0 and finds the crossings of func, which these entries list again for shift.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.cfg_request", "u_config.cfg_acknowledge", "reset_flag"]
+modes = ["shift"]
+reason = "request and acknowledge of the configuration handshake and the core-reset flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.cfg_rdata"]
+to = ["u_ahb_slave.hrdata"]
+modes = ["shift"]
+reason = "read data is held from before the acknowledge rises until the request falls, and the fabric side takes it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.cfg_index", "u_ahb_slave.cfg_wdata", "u_ahb_slave.cfg_write"]
+modes = ["shift"]
+reason = "address, data and direction are held from before the request rises until the acknowledge is seen, and the core applies them only after the synchronized request"
+
 [power]
 # Written by flow/power_sources.tcl from the floorplan; run make power_sources to renew.
 sources.VDD = [

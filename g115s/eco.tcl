@@ -36,11 +36,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# SLEW
+# SLEW AND SETUP
 # Detours of the router leave a few pins past the slow corner's slew limit on the extracted
-# wires. They are buffered here first, with a small margin, so that the hold padding sees
-# the final loads.
+# wires, and a few sample port inputs whose hold padding at FF costs setup at SS. Both are
+# repaired here first, with small margins, so that the hold padding sees the final loads.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
 
 # Cells that kept their master are locked while the new and resized ones are legalized,

@@ -83,6 +83,7 @@ set hold_cells {HB*xp67_ASAP7_75t_L}
 # Timing comes from extracted wires there, so a smaller hold margin serves.
 set eco_hold_margin 5
 set eco_slew_margin 5           ;# percent, for the base's ECO stage
+set eco_setup_margin 5          ;# ps
 
 # ROUTING
 # Each flavour needs its own fillers, since its implant must continue into the gaps.

@@ -11,11 +11,17 @@ ECO2_PYTHON = eco/eco2/def_reader.py eco/eco2/scratch_def.py eco/eco2/splice.py
 .PHONY: eco2-edits eco2-layout eco2-check eco2-compare eco2-compare-bad eco2-equiv eco2-signoff-draft
 
 # NETLIST CHANGE
-# Spares chosen on the base's placement, the edit list and its summaries.
+# Spares chosen on the base's placement, the edit list and its summaries. The base is built
+# by its own targets alone: its files are hashed here but are no prerequisite, so that no
+# target of this file starts a stage of the base.
 eco2-edits: $(ECO2_LAYOUT)/edits.tcl
 $(ECO2_LAYOUT)/edits.sha: eco/eco2/netlist_change.tcl eco/eco2/edit_procs.tcl g115s/settings.tcl flow/load.tcl \
-    g115s/constraints/func.sdc $(ECO2_BASE).odb FORCE
-	$(inputs_hash)
+    g115s/constraints/func.sdc FORCE
+	@for file in $(ECO2_BASE).odb $(ECO2_BASE).def; do \
+	    [ -f $$file ] || { echo "eco2: no base layout $$file; build it with its own target first"; exit 1; }; done
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) $(ECO2_BASE).odb | sha256sum >$@.new.$$$$; \
+	    if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 $(ECO2_LAYOUT)/edits.tcl: $(ECO2_LAYOUT)/edits.sha
 	$(ECO2_ENV) $(PNR) eco/eco2/netlist_change.tcl >$(ECO2_LAYOUT)/netlist_change.log 2>&1 \
 	    || (tail -20 $(ECO2_LAYOUT)/netlist_change.log; exit 1)

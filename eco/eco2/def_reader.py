@@ -17,21 +17,29 @@ def statements(lines):
         yield current
 
 
-def lef_vias(path):
-    """Via name -> its layers in LEF order, from the technology LEF."""
+def lef_vias(path, units=1000):
+    """Via name -> its layers in LEF order, and via name -> its (layer, box) shapes in
+    database units around its origin, from the technology LEF."""
     vias = {}
+    shapes = {}
     name = None
+    layer = None
     with open(path) as handle:
         for line in handle:
             words = line.split()
             if words[:1] == ['VIA'] and len(words) >= 2:
                 name = words[1]
                 vias[name] = []
+                shapes[name] = []
             elif name and words[:1] == ['LAYER']:
-                vias[name].append(words[1])
+                layer = words[1]
+                vias[name].append(layer)
+            elif name and words[:1] == ['RECT']:
+                box = tuple(round(float(value) * units) for value in words[1:5])
+                shapes[name].append((layer, box))
             elif name and words[:1] == ['END']:
                 name = None
-    return vias
+    return vias, shapes
 
 
 class Def:
@@ -61,16 +69,19 @@ class Def:
                 body.append(line)
         if section is not None:
             raise SystemExit(f'{path}: section {section} has no end')
-        self.via_layers = {name: layers for name, layers in lef_vias(tech_lef).items()}
+        self.via_layers, self.via_shapes = lef_vias(tech_lef)
         for statement in statements(self.sections.get('VIAS', [])):
             text = ' '.join(statement)
             name = text.split()[1]
             match = re.search(r'\+ LAYERS (\w+) (\w+) (\w+)', text)
             found = list(match.groups()) if match else []
-            for layer in re.findall(r'\+ (?:RECT|POLYGON) (\w+)', text):
+            shapes = []
+            for layer, x1, y1, x2, y2 in re.findall(r'\+ RECT (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', text):
+                shapes.append((layer, (int(x1), int(y1), int(x2), int(y2))))
                 if layer not in found:
                     found.append(layer)
             self.via_layers[name] = found
+            self.via_shapes[name] = shapes
 
     def components(self):
         """Name -> (master, status, x, y, orientation)."""

@@ -36,15 +36,20 @@ puts $file "set eco2_tapped_loads [list $loads]"
 puts $file "set eco2_released [list $eco2_released]"
 close $file
 
-# Pin boxes of every tapped net, for the routing step's branches.
+# Pin shapes on M1 of every tapped net, for the routing step's branches.
 set file [open $out/tapped_pins.txt w]
 foreach name $tapped {
     foreach iterm [[$block findNet $name] getITerms] {
         set inst [[$iterm getInst] getName]
         set pin [[$iterm getMTerm] getName]
-        set box [$iterm getBBox]
         set kind [expr {[list $name $inst $pin] in $loads ? "new" : "old"}]
-        puts $file "$name $inst $pin [$box xMin] [$box yMin] [$box xMax] [$box yMax] $kind"
+        set shapes {}
+        foreach item [$iterm getGeometries] {
+            lassign $item layer rect
+            if {[$layer getName] ne "M1"} continue
+            lappend shapes [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+        }
+        puts $file "$name $inst $pin $kind $shapes"
     }
 }
 close $file

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Scratch DEF of the ECO 2 routing session. Each tapped net lends its router a branch net:
-the new loads, and the part of the tapped net's wiring on M1 to M4 that joins the pins
-nearest them, with those pins. The branch also takes the tapped net's wiring above M4 as
-special wire, which it meets at the V4 vias. The rest stays with the tapped net, which the
-routing session holds like every other net."""
+the new loads, and the existing pin nearest them with the net's via on it. The rest of the
+tapped net's wiring goes to the branch as special wire, so that the router keeps it and
+counts it as the branch's own metal, except the shapes on the pins that stay with the
+tapped net."""
 
 import argparse
 import re
@@ -44,12 +44,19 @@ def element_text(element, via_layers):
     return f'{name} ( {x1} {y1} ) RECT ( 0 0 {x2 - x1} {y2 - y1} )'
 
 
+VIA_SHAPES = {}
+
+
 def boxes(element, widths):
-    """The element's (layer, box) pairs, a via as a point on each of its metal layers."""
+    """The element's (layer, box) pairs on metal layers. A via without known shapes counts
+    as a point on each of its metal layers."""
     kind, name, geometry, layers = element
     if kind == 'via':
         x, y = geometry
-        return [(layer, (x, y, x, y)) for layer in layers if layer.startswith('M')]
+        shapes = [(layer, box) for layer, box in VIA_SHAPES.get(name, []) if layer.startswith('M')]
+        if not shapes:
+            return [(layer, (x, y, x, y)) for layer in layers if layer.startswith('M')]
+        return [(layer, (x + box[0], y + box[1], x + box[2], y + box[3])) for layer, box in shapes]
     if kind == 'rect':
         return [(name, geometry)]
     (x1, y1), (x2, y2), extension1, extension2 = geometry
@@ -64,7 +71,10 @@ def boxes(element, widths):
 
 
 def touch(first, second):
-    return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
+    """Shapes that overlap, or a point inside a shape; shapes that only abut do not join."""
+    if first[0] == first[2] or second[0] == second[2]:
+        return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
 def components(elements, widths):
@@ -88,8 +98,21 @@ def components(elements, widths):
     return list(groups.values()), shapes
 
 
-def tcl_name(name):
-    return ''.join('\\' + character if character in '[]$\\"' else character for character in name)
+def read_pins(path):
+    """(net, instance, pin, kind, M1 boxes) of each pin of the tapped nets."""
+    for line in open(path):
+        words = line.split()
+        values = [int(value) for value in words[4:]]
+        yield words[0], words[1], words[2], words[3], [tuple(values[index:index + 4]) for index in range(0, len(values), 4)]
+
+
+def centre(shapes):
+    return ((min(box[0] for box in shapes) + max(box[2] for box in shapes)) // 2,
+            (min(box[1] for box in shapes) + max(box[3] for box in shapes)) // 2)
+
+
+def on_pin(element, shapes, widths):
+    return any(layer == 'M1' and touch(box, pin) for layer, box in boxes(element, widths) for pin in shapes)
 
 
 def main():
@@ -102,10 +125,10 @@ def main():
     args = parser.parse_args()
 
     pins = {}
-    for line in open(args.pins):
-        net, inst, pin, x1, y1, x2, y2, kind = line.split()
-        pins.setdefault(net, []).append((inst, pin, (int(x1), int(y1), int(x2), int(y2)), kind))
+    for net, inst, pin, kind, shapes in read_pins(args.pins):
+        pins.setdefault(net, []).append((inst, pin, shapes, kind))
     layout = Def(args.def_path, args.lef)
+    VIA_SHAPES.update(layout.via_shapes)
     widths = {layer: round(width * 1000) for layer, width in lef_widths(args.lef).items()}
     nets = layout.nets()
 
@@ -126,14 +149,13 @@ def main():
         # takes that pin and the shapes on it, and the router joins the new loads to them.
         best = None
         for item in old_pins:
-            on_pin = [index for index, element in enumerate(elements)
-                      if any(layer == 'M1' and touch(box, item[2]) for layer, box in boxes(element, widths))]
-            if not any(elements[index][0] == 'via' for index in on_pin):
+            members = [index for index, element in enumerate(elements) if on_pin(element, item[2], widths)]
+            if not any(elements[index][0] == 'via' for index in members):
                 continue
-            distance = sum(abs((item[2][0] + item[2][2]) // 2 - (other[2][0] + other[2][2]) // 2)
-                           + abs((item[2][1] + item[2][3]) // 2 - (other[2][1] + other[2][3]) // 2) for other in new_pins)
+            x, y = centre(item[2])
+            distance = sum(abs(x - centre(other[2])[0]) + abs(y - centre(other[2])[1]) for other in new_pins)
             if best is None or distance < best[0]:
-                best = (distance, on_pin, [item])
+                best = (distance, members, [item])
         if best is None:
             sys.exit(f'scratch: {name} has no pin with a via on it')
         distance, members, touched = best
@@ -154,8 +176,11 @@ def main():
 
         lines.append(f'lappend eco2_branch_nets {branch}')
         lines.append(f'set swire [odb::dbSWire_create [$block findNet {branch}] ROUTED]')
+        # Shapes on the pins that stay with the tapped net are left out of the session, or they
+        # would be the branch's metal on another net's pins.
+        on_kept = {index for index, element in enumerate(elements) if any(on_pin(element, item[2], widths) for item in kept)}
         for index, (kind, item, geometry, layers) in enumerate(elements):
-            if index in members:
+            if index in members or index in on_kept:
                 continue
             if kind == 'via':
                 x, y = geometry

@@ -9,7 +9,7 @@ import re
 import sys
 
 from def_reader import Def, statements
-from scratch_def import LOWER, boxes, element_text, lef_widths, touch
+from scratch_def import LOWER, VIA_SHAPES, boxes, element_text, lef_widths, read_pins, touch
 
 
 def branch_path(base, gained, new_pins, old_pins, widths):
@@ -17,7 +17,8 @@ def branch_path(base, gained, new_pins, old_pins, widths):
     wiring or pins, with the patches that touch them. The router moves parts of a branch's wiring
     on the way, and those moves are left out, so the net keeps its wiring as it was."""
     shapes = [boxes(element, widths) for element in gained]
-    base_shapes = [box for element in base for box in boxes(element, widths)] + [('M1', pin) for pin in old_pins]
+    base_shapes = [box for element in base for box in boxes(element, widths)] + \
+        [('M1', box) for shapes in old_pins for box in shapes]
 
     def meets(first, second):
         return any(layer_a == layer_b and touch(box_a, box_b) for layer_a, box_a in first for layer_b, box_b in second)
@@ -27,7 +28,7 @@ def branch_path(base, gained, new_pins, old_pins, widths):
     on_base = [meets(shapes[index], base_shapes) for index in range(len(gained))]
     kept = set()
     for pin in new_pins:
-        starts = [index for index in range(len(gained)) if meets(shapes[index], [('M1', pin)])]
+        starts = [index for index in range(len(gained)) if meets(shapes[index], [('M1', box) for box in pin])]
         previous = {index: None for index in starts}
         queue = collections.deque(starts)
         end = None
@@ -70,16 +71,16 @@ def main():
     patched_nets = patched.nets()
     scratch_nets = scratch.nets()
     routed_nets = routed.nets()
+    VIA_SHAPES.update(routed.via_shapes)
 
     replaced = {}
     failures = []
     widths = {layer: round(width * 1000) for layer, width in lef_widths(args.lef).items()}
     new_pins = {}
     old_pins = {}
-    for line in open(args.pins):
-        net, inst, pin, x1, y1, x2, y2, kind = line.split()
+    for net, inst, pin, kind, shapes in read_pins(args.pins):
         target = new_pins if kind == 'new' else old_pins
-        target.setdefault(net, []).append((int(x1), int(y1), int(x2), int(y2)))
+        target.setdefault(net, []).append(shapes)
 
     # WHOLE NETS
     for name in lists['new_nets'] + lists['cut_nets']:

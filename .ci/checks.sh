@@ -50,6 +50,34 @@ step kit make kit
     passed=0
     failed=0
     failures=""
+    step g115_scan make g115-scan THREADS=8
+
+    # SPARE-CELL BASE AND ECO 2
+    # The base starts from the grade's scan database, so it runs as a third make from here
+    # on, and ECO 2's metal-only stage follows on the base's routed layout.
+    (
+        passed=0
+        failed=0
+        failures=""
+        step g115s_layout make g115s THREADS=8
+        step g115s_spare_check make g115s-spare-check
+        step g115s_spare_check_bad make g115s-spare-check-bad
+        step g115s_flow_check make g115s-flow-check THREADS=8
+        step g115s_early signoff_step vdsp_tile_g115s build/ci/g115s_early --early build/g115s/flow/3_place.def -j 4 --out build/signoff/ci_g115s_early
+        step g115s_equivalence make g115s-equiv
+        step eco2_model bash -c "make eco2-src && cd build/eco2/src && python3 -m unittest discover model && python3 model/make_cases.py --check"
+        step eco2_function signoff_step vdsp_tile_eco2 build/ci/eco2_function --only lock,design,bench -j 4 --out build/signoff/ci_eco2_function
+        step eco2_assertion_mutant make eco2-assertion-mutant
+        step eco2_layout make eco2-layout THREADS=8
+        step eco2_check make eco2-check
+        step eco2_compare make eco2-compare
+        step eco2_compare_bad make eco2-compare-bad
+        step eco2_early signoff_step vdsp_tile_eco2 build/ci/eco2_early --early build/eco2/layout/8_eco2.def -j 4 --out build/signoff/ci_eco2_early
+        step eco2_equivalence make eco2-equiv
+        echo "$passed $failed$failures" >build/ci/g115s.summary
+    ) >build/ci/g115s.out 2>&1 &
+    base=$!
+
     step g115_layout make g115 THREADS=8
     step g115_flow_check make g115-flow-check THREADS=8
     step g115_flow_check_bad_log make g115-flow-check-bad-log
@@ -57,6 +85,18 @@ step kit make kit
     step g115_early signoff_step vdsp_tile_g115 build/ci/g115_early --early build/g115/flow/3_place.def -j 4 --out build/signoff/ci_g115_early
     step g115_equivalence make g115-equiv
     step g115_buffer_proof make g115-buffer-proof
+
+    wait $base
+    cat build/ci/g115s.out
+    if read -r base_passed base_failed base_failures <build/ci/g115s.summary; then
+        passed=$((passed + base_passed))
+        failed=$((failed + base_failed))
+        failures="$failures${base_failures:+ $base_failures}"
+    else
+        failed=$((failed + 1))
+        failures="$failures g115s_summary"
+        echo "FAIL  g115s_summary (the base's steps left no summary)"
+    fi
     echo "$passed $failed$failures" >build/ci/g115.summary
 ) >build/ci/g115.out 2>&1 &
 grade=$!

@@ -12,10 +12,42 @@ from def_reader import Def, statements
 from scratch_def import LOWER, VIA_SHAPES, boxes, element_text, lef_widths, read_pins, touch
 
 
+def trim(gained, base):
+    """Cuts from each gained wire the stretch that a wire of the net's own already covers on
+    the same track, so that no two wires of the net lie on top of each other."""
+    tracks = collections.defaultdict(list)
+    for kind, layer, geometry, layers in base:
+        if kind != 'wire' or geometry[2] or geometry[3]:
+            continue
+        (x1, y1), (x2, y2) = geometry[0], geometry[1]
+        if y1 == y2:
+            tracks[(layer, 'y', y1)].append((min(x1, x2), max(x1, x2)))
+        elif x1 == x2:
+            tracks[(layer, 'x', x1)].append((min(y1, y2), max(y1, y2)))
+    result = []
+    for element in gained:
+        kind, layer, geometry, layers = element
+        if kind != 'wire' or geometry[2] or geometry[3]:
+            result.append(element)
+            continue
+        (x1, y1), (x2, y2) = geometry[0], geometry[1]
+        key = (layer, 'y', y1) if y1 == y2 else (layer, 'x', x1)
+        low, high = (min(x1, x2), max(x1, x2)) if y1 == y2 else (min(y1, y2), max(y1, y2))
+        pieces = [(low, high)]
+        for start, end in tracks.get(key, []):
+            pieces = [part for piece in pieces for part in
+                      ((piece[0], min(piece[1], start)), (max(piece[0], end), piece[1]))
+                      if part[1] > part[0]] if start < high and end > low else pieces
+        for start, end in pieces:
+            points = ((start, y1), (end, y1)) if y1 == y2 else ((x1, start), (x1, end))
+            result.append(('wire', layer, (points[0], points[1], None, None), layers))
+    return result
+
+
 def branch_path(base, gained, new_pins, old_pins, widths):
-    """The gained elements on the shortest chain from each new load pin to the net's own
-    wiring or pins, with the patches that touch them. The router moves parts of a branch's wiring
-    on the way, and those moves are left out, so the net keeps its wiring as it was."""
+    """The gained elements joined to a new load pin, each group as the router left it, and
+    only where it also meets the net's own wiring or pins. Gained pieces that join neither
+    are left out."""
     shapes = [boxes(element, widths) for element in gained]
     base_shapes = [box for element in base for box in boxes(element, widths)] + \
         [('M1', box) for shapes in old_pins for box in shapes]
@@ -25,30 +57,20 @@ def branch_path(base, gained, new_pins, old_pins, widths):
 
     neighbours = [[other for other in range(len(gained)) if other != index and meets(shapes[index], shapes[other])]
                   for index in range(len(gained))]
-    on_base = [meets(shapes[index], base_shapes) for index in range(len(gained))]
     kept = set()
     for pin in new_pins:
         starts = [index for index in range(len(gained)) if meets(shapes[index], [('M1', box) for box in pin])]
-        previous = {index: None for index in starts}
+        group = set(starts)
         queue = collections.deque(starts)
-        end = None
         while queue:
             index = queue.popleft()
-            if on_base[index]:
-                end = index
-                break
             for other in neighbours[index]:
-                if other not in previous:
-                    previous[other] = index
+                if other not in group:
+                    group.add(other)
                     queue.append(other)
-        if end is None:
+        if not any(meets(shapes[index], base_shapes) for index in group):
             return None
-        while end is not None:
-            kept.add(end)
-            end = previous[end]
-    for index, element in enumerate(gained):
-        if element[0] == 'rect' and any(meets(shapes[index], shapes[other]) for other in kept):
-            kept.add(index)
+        kept |= group
     return [gained[index] for index in sorted(kept)]
 
 
@@ -100,8 +122,10 @@ def main():
         before = collections.Counter(scratch.elements(scratch_nets[branch][1]))
         after = collections.Counter(routed.elements(routed_nets[branch][1]))
         lost = before - after
-        gained = list((after - before).elements())
         base = patched.elements(patched_nets[name][1])
+        # The router may lay a wire or via again where the net has its own, which it saw
+        # as the branch's special wire; such copies are dropped or cut back.
+        gained = trim(list((after - before - collections.Counter(base)).elements()), base)
         path = branch_path(base, gained, new_pins[name], old_pins[name], widths)
         if path is None:
             failures.append(f'{name}: no routed chain from a new load to the net\'s wiring')

@@ -41,6 +41,26 @@ global_route -start_incremental
 # wires, and a few sample port inputs whose hold padding at FF costs setup at SS. Both are
 # repaired here first, with small margins, so that the hold padding sees the final loads.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+
+# PORT BUFFERS
+# Timing repair can fold an input's buffer into the logic behind it (smp_valid, whose budget
+# the flow tightens). Such an input gets a buffer of its own again, ahead of the setup repair.
+set port_buffer_cell BUFx4_ASAP7_75t_L
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getName] in {clk hclk}} continue
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    set logic 0
+    foreach load $loads {
+        if {![regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} { set logic 1 }
+    }
+    if {!$logic} continue
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name [$net getName]_port \
+        -net_name [$net getName]_port
+    puts "eco: input [$net getName] buffered again"
+}
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
 

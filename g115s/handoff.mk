@@ -7,10 +7,10 @@
 G115S_HANDOFF_DIR ?= build/handoff_g115s
 G115S_HANDOFF_LAYOUT ?= $(G115S_RUN)/8_eco
 ECO2_HANDOFF_DIR ?= build/handoff_eco2
-ECO2_LAYOUT ?= build/eco2/layout/8_eco2
+ECO2_HANDOFF_LAYOUT ?= build/eco2/layout/8_eco2
 RELEASE12_LEF = $(G115_HANDOFF_DIR)/$(TOP).lef
 
-G115S_VIEWS_LAYOUT ?= $(ECO2_LAYOUT)
+G115S_VIEWS_LAYOUT ?= $(ECO2_HANDOFF_LAYOUT)
 G115S_VIEWS_DIR ?= $(ECO2_HANDOFF_DIR)
 G115S_VIEWS = $(abspath $(G115S_VIEWS_DIR))
 G115S_VIEWS_FROM = $(abspath $(G115S_VIEWS_LAYOUT))
@@ -134,11 +134,12 @@ g115s-handoff-read:
 	@echo "handoff: doc/pins.rst equals the table of the abstract"
 
 # ECO 2
-# Every view of release 1.2's hand-off, and the abstract's pins against release 1.2's. While
-# the layout of ECO 2 is being written, ECO2_LAYOUT=$(G115S_RUN)/8_eco runs this on the base.
+# Every view of release 1.2's hand-off, and the abstract's pins against release 1.2's. Until
+# ECO 2's layout is written, ECO2_HANDOFF_LAYOUT=$(G115S_RUN)/8_eco runs this on the base.
 eco2-handoff:
 	$(call require_files,$(RELEASE12_LEF),make g115-handoff writes it)
-	$(MAKE) --no-print-directory g115s-handoff-views G115S_VIEWS_LAYOUT=$(ECO2_LAYOUT) G115S_VIEWS_DIR=$(ECO2_HANDOFF_DIR)
+	$(MAKE) --no-print-directory g115s-handoff-views G115S_VIEWS_LAYOUT=$(ECO2_HANDOFF_LAYOUT) \
+	    G115S_VIEWS_DIR=$(ECO2_HANDOFF_DIR)
 	python3 flow/compare_pins.py --lef $(RELEASE12_LEF) $(ECO2_HANDOFF_DIR)/$(TOP).lef
 
 # BASE
@@ -153,7 +154,7 @@ g115s-handoff: g115s/settings.tcl g115s/spare_map.csv g115s/spare_map.py
 	cd $(G115S_HANDOFF_DIR)/work/tree && LAYOUT=$(abspath $(G115S_HANDOFF_LAYOUT)) CORNER=SS CORNERS=SS \
 	    OUT=$(abspath $(G115S_HANDOFF_DIR)) SPEF=$(abspath $(G115S_HANDOFF_DIR))/work/$(TOP).spef \
 	    $(PNR) flow/handoff_parasitics.tcl >$(abspath $(G115S_HANDOFF_DIR))/work/abstract.log 2>&1 \
-	    || { tail -20 $(G115S_HANDOFF_DIR)/work/abstract.log; exit 1; }
+	    || { tail -20 $(abspath $(G115S_HANDOFF_DIR))/work/abstract.log; exit 1; }
 	python3 g115s/spare_map.py --def $(G115S_HANDOFF_LAYOUT).def --kit $(KIT) --out $(G115S_HANDOFF_DIR)/work/spare_map.csv
 	@diff <(sed '1s/ from [^ ]* / /' g115s/spare_map.csv) <(sed '1s/ from [^ ]* / /' $(G115S_HANDOFF_DIR)/work/spare_map.csv) \
 	    >/dev/null || { echo "g115s-handoff: FAIL g115s/spare_map.csv is not the map of $(G115S_HANDOFF_LAYOUT).def;" \
@@ -205,8 +206,9 @@ g115s-handoff-read-bad: g115s/handoff_timing.tcl g115s/check_handoff.py
 	ln -s $(wildcard $(G115S_CHECKED)/*.*) $(G115S_READ_BAD)/
 	ln -s $(wildcard $(G115S_CHECKED)/work/*read*.log) $(G115S_READ_BAD)/work/
 	rm $(G115S_READ_BAD)/shift_SS.sdc $(G115S_READ_BAD)/work/model_read_shift_SS.log
-	{ cat $(G115S_CHECKED_VIEWS)/shift_SS.sdc; sed -n 's/^\(set_input_delay -clock fab_clk .* -add_delay\) \[get_ports scan_en\]$$/\1 [get_ports rst_n]/p' \
-	    $(G115S_CHECKED_VIEWS)/shift_SS.sdc; } >$(G115S_READ_BAD)/shift_SS.sdc
+	cp $(G115S_CHECKED_VIEWS)/shift_SS.sdc $(G115S_READ_BAD)/shift_SS.sdc
+	sed -n 's/^\(set_input_delay -clock fab_clk .* -add_delay\) \[get_ports scan_en\]$$/\1 [get_ports rst_n]/p' \
+	    $(G115S_CHECKED_VIEWS)/shift_SS.sdc >>$(G115S_READ_BAD)/shift_SS.sdc
 	test $$(grep -c -- '-add_delay \[get_ports rst_n\]$$' $(G115S_READ_BAD)/shift_SS.sdc) -eq 2
 	(cd $(G115S_CHECKED)/work/tree && CORNER=SS MODE=shift VIEW=model SDC=$(abspath $(G115S_READ_BAD))/shift_SS.sdc \
 	    NETLIST=$(G115S_CHECKED)/work/model_wrapper.v MODEL=$(G115S_CHECKED)/$(TOP)_shift_SS.lib \

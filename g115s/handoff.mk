@@ -34,7 +34,7 @@ endef
 define handoff_tree
 	rm -rf $(1)
 	mkdir -p $(1)/work/tree/constraints $(1)/work/tree/doc $(1)/work/tree/build
-	cp -r flow $(1)/work/tree/
+	cp -rL flow $(1)/work/tree/
 	cp g115s/settings.tcl $(1)/work/tree/flow/settings.tcl
 	cp g115s/constraints/func.sdc g115s/constraints/shift.sdc $(1)/work/tree/constraints/
 	cp doc/pins.rst $(1)/work/tree/doc/

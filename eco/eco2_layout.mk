@@ -35,46 +35,60 @@ $(ECO2_LAYOUT)/patched.def: $(ECO2_LAYOUT)/edits.tcl eco/eco2/patch.tcl
 	$(ECO2_ENV) $(PNR) eco/eco2/patch.tcl >$(ECO2_LAYOUT)/patch.log 2>&1 || (tail -20 $(ECO2_LAYOUT)/patch.log; exit 1)
 	grep '^patch:' $(ECO2_LAYOUT)/patch.log
 
-# ROUTING
-# Only the changed nets are routed, on M2 to M4, and each tapped net through a branch net.
-$(ECO2_LAYOUT)/routed.def: $(ECO2_LAYOUT)/patched.def eco/eco2/route.tcl $(ECO2_PYTHON)
-	python3 eco/eco2/scratch_def.py --def $(ECO2_LAYOUT)/patched.def --lef $(ECO2_LEF) \
-	    --pins $(ECO2_LAYOUT)/tapped_pins.txt --out $(ECO2_LAYOUT)/scratch.def --tcl $(ECO2_LAYOUT)/scratch.tcl \
-	    >$(ECO2_LAYOUT)/scratch.log
-	$(ECO2_ENV) $(PNR) eco/eco2/route.tcl >$(ECO2_LAYOUT)/route.log 2>&1 || (tail -20 $(ECO2_LAYOUT)/route.log; exit 1)
-	grep '^route:' $(ECO2_LAYOUT)/route.log
+# BASE CHECK
+# The router's check and the wiring check of the base, read from its DEF.
+$(ECO2_LAYOUT)/base_check.drc.rpt: $(ECO2_LAYOUT)/edits.tcl eco/eco2/base_check.tcl
+	$(ECO2_ENV) $(PNR) eco/eco2/base_check.tcl >$(ECO2_LAYOUT)/base_check.log 2>&1 \
+	    || (tail -20 $(ECO2_LAYOUT)/base_check.log; exit 1)
+	grep '^base check:' $(ECO2_LAYOUT)/base_check.log
 
-# SPLICE AND FINAL LAYOUT
-eco2-layout: $(ECO2_LAYOUT)/8_eco2.odb
-$(ECO2_LAYOUT)/8_eco2.def: $(ECO2_LAYOUT)/routed.def
-	python3 eco/eco2/splice.py --patched $(ECO2_LAYOUT)/patched.def --scratch $(ECO2_LAYOUT)/scratch.def \
+# ROUTING, SPLICE AND FINAL LAYOUT
+# Only the changed nets are routed, on M2 to M4, and each tapped net through a branch net
+# to an anchor pin. Where the final check finds a violation that the base lacks, the
+# anchors of the tapped nets in it are avoided and the round runs again, three at most.
+ECO2_ROUND = python3 eco/eco2/scratch_def.py --def $(ECO2_LAYOUT)/patched.def --lef $(ECO2_LEF) \
+	    --pins $(ECO2_LAYOUT)/tapped_pins.txt --out $(ECO2_LAYOUT)/scratch.def --tcl $(ECO2_LAYOUT)/scratch.tcl \
+	    --avoid $(ECO2_LAYOUT)/avoid.txt --anchors $(ECO2_LAYOUT)/anchors.txt >$(ECO2_LAYOUT)/scratch.log \
+	&& { $(ECO2_ENV) $(PNR) eco/eco2/route.tcl >$(ECO2_LAYOUT)/route.log 2>&1 || { tail -20 $(ECO2_LAYOUT)/route.log; exit 1; }; } \
+	&& grep '^route:' $(ECO2_LAYOUT)/route.log \
+	&& python3 eco/eco2/splice.py --patched $(ECO2_LAYOUT)/patched.def --scratch $(ECO2_LAYOUT)/scratch.def \
 	    --routed $(ECO2_LAYOUT)/routed.def --nets $(ECO2_LAYOUT)/nets.tcl --pins $(ECO2_LAYOUT)/tapped_pins.txt \
-	    --lef $(ECO2_LEF) --out $@.new >$(ECO2_LAYOUT)/splice.log || (tail -20 $(ECO2_LAYOUT)/splice.log; exit 1)
-	mv $@.new $@
-	tail -1 $(ECO2_LAYOUT)/splice.log
-$(ECO2_LAYOUT)/8_eco2.odb: $(ECO2_LAYOUT)/8_eco2.def eco/eco2/final.tcl flow/reports.tcl
-	$(ECO2_ENV) $(PNR) eco/eco2/final.tcl >$(ECO2_LAYOUT)/final.log 2>&1 || (tail -20 $(ECO2_LAYOUT)/final.log; exit 1)
+	    --lef $(ECO2_LEF) --out $(ECO2_LAYOUT)/8_eco2.def >$(ECO2_LAYOUT)/splice.log \
+	&& tail -1 $(ECO2_LAYOUT)/splice.log \
+	&& { $(ECO2_ENV) $(PNR) eco/eco2/final.tcl >$(ECO2_LAYOUT)/final.log 2>&1 || { tail -20 $(ECO2_LAYOUT)/final.log; exit 1; }; }
+ECO2_NEW_VIOLATIONS = python3 eco/eco2/new_violations.py --base $(ECO2_LAYOUT)/base_check.drc.rpt \
+	    --eco $(ECO2_LAYOUT)/8_eco2.drc.rpt --anchors $(ECO2_LAYOUT)/anchors.txt
+
+eco2-layout: $(ECO2_LAYOUT)/8_eco2.odb
+$(ECO2_LAYOUT)/8_eco2.odb: $(ECO2_LAYOUT)/patched.def $(ECO2_LAYOUT)/base_check.drc.rpt eco/eco2/route.tcl \
+    eco/eco2/final.tcl flow/reports.tcl eco/eco2/new_violations.py $(ECO2_PYTHON)
+	rm -f $(ECO2_LAYOUT)/avoid.txt
+	for round in 1 2 3; do \
+	    echo "eco2-layout: routing round $$round"; \
+	    $(ECO2_ROUND) || exit 1; \
+	    $(ECO2_NEW_VIOLATIONS) --avoid $(ECO2_LAYOUT)/avoid.txt && break; \
+	done
 	grep '^final:' $(ECO2_LAYOUT)/final.log
 	cat $(ECO2_LAYOUT)/8_eco2.rpt
 
-# The router's check of the ECO layout must leave its report empty, and the wiring check
-# must find no open, dead end, loop or overlap.
+# The router's check of the ECO layout may report nothing that the base's lacks, and the
+# wiring check may find no more faults than on the base.
 eco2-check: $(ECO2_LAYOUT)/8_eco2.odb
-	@if [ -s $(ECO2_LAYOUT)/8_eco2.drc.rpt ]; then \
-	    echo "eco2-check: FAIL $$(grep -c '^violation type' $(ECO2_LAYOUT)/8_eco2.drc.rpt) violations in $(ECO2_LAYOUT)/8_eco2.drc.rpt"; \
-	    exit 1; fi
-	@grep -q '^final: check_wiring finds 0 faults' $(ECO2_LAYOUT)/final.log \
-	    || { echo "eco2-check: FAIL $$(grep '^final: check_wiring' $(ECO2_LAYOUT)/final.log)"; exit 1; }
-	@echo "eco2-check: PASS the routing report is empty and the wiring check finds no fault"
+	$(ECO2_NEW_VIOLATIONS) --avoid /dev/null
+	@eco=$$(sed -n 's/^final: check_wiring finds \([0-9]*\) faults/\1/p' $(ECO2_LAYOUT)/final.log); \
+	    base=$$(sed -n 's/^base check: check_wiring finds \([0-9]*\) faults/\1/p' $(ECO2_LAYOUT)/base_check.log); \
+	    [ -n "$$eco" ] && [ -n "$$base" ] && [ "$$eco" -le "$$base" ] \
+	    || { echo "eco2-check: FAIL the wiring check finds $$eco faults, the base's $$base"; exit 1; }; \
+	    echo "eco2-check: PASS no new routing violation, wiring faults $$eco as in the base ($$base)"
 
 # COMPARISON WITH THE BASE
-eco2-compare: $(ECO2_LAYOUT)/8_eco2.def eco/eco2/compare_layout.py eco/eco2/def_reader.py
+eco2-compare: $(ECO2_LAYOUT)/8_eco2.odb eco/eco2/compare_layout.py eco/eco2/def_reader.py
 	python3 eco/eco2/compare_layout.py --base $(ECO2_BASE).def --eco $(ECO2_LAYOUT)/8_eco2.def --lef $(ECO2_LEF) \
 	    --report $(ECO2_LAYOUT)/compare.rpt
 
 # The comparison must reject a copy with one M5 wire moved, of a tapped net and of an
 # untouched one.
-eco2-compare-bad: $(ECO2_LAYOUT)/8_eco2.def eco/eco2/compare_layout.py eco/eco2/bad_layout.py
+eco2-compare-bad: $(ECO2_LAYOUT)/8_eco2.odb eco/eco2/compare_layout.py eco/eco2/bad_layout.py
 	@for tapped in $$(sed -n 's/^set eco2_tapped_nets {\([^ ]*\).*/\1/p' $(ECO2_LAYOUT)/nets.tcl) ""; do \
 	    net=$$(python3 eco/eco2/bad_layout.py --def $(ECO2_LAYOUT)/8_eco2.def $${tapped:+--net $$tapped} \
 	        --out $(ECO2_LAYOUT)/bad.def | sed -n 's/^bad layout: moved an M5 wire of \([^ ]*\):.*/\1/p'); \

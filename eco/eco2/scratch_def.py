@@ -122,7 +122,16 @@ def main():
     parser.add_argument('--pins', required=True, help='tapped_pins.txt of the patch step')
     parser.add_argument('--out', required=True)
     parser.add_argument('--tcl', required=True, help='special wires and branch names for the routing session')
+    parser.add_argument('--avoid', help='anchor pins (net instance pin) not to use again')
+    parser.add_argument('--anchors', help='file for the anchor pin of each branch')
     args = parser.parse_args()
+    avoid = set()
+    if args.avoid:
+        try:
+            avoid = {tuple(line.split()) for line in open(args.avoid) if line.strip()}
+        except FileNotFoundError:
+            pass
+    anchors = []
 
     pins = {}
     for net, inst, pin, kind, shapes in read_pins(args.pins):
@@ -149,6 +158,8 @@ def main():
         # takes that pin and the shapes on it, and the router joins the new loads to them.
         best = None
         for item in old_pins:
+            if (name, item[0], item[1]) in avoid:
+                continue
             members = [index for index, element in enumerate(elements) if on_pin(element, item[2], widths)]
             if not any(elements[index][0] == 'via' for index in members):
                 continue
@@ -160,6 +171,7 @@ def main():
             sys.exit(f'scratch: {name} has no pin with a via on it')
         distance, members, touched = best
         branch = f'eco2_branch_{name}'
+        anchors.extend(f'{name} {item[0]} {item[1]}' for item in touched)
         branch_pins = touched + new_pins
         kept = [item for item in pins[name] if item not in branch_pins]
         joined = ' '.join(line.strip() for line in statement)
@@ -211,6 +223,9 @@ def main():
                 handle.writelines(layout.sections[item])
     with open(args.tcl, 'w') as handle:
         handle.write('\n'.join(lines) + '\n')
+    if args.anchors:
+        with open(args.anchors, 'w') as handle:
+            handle.write('\n'.join(anchors) + '\n')
 
 
 if __name__ == '__main__':

@@ -27,7 +27,7 @@ set root_gates {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-        # The sample entries' gates stay in the west strip with their registers.
+        # The sample entries' gates stay among their registers.
         if {[string match u_sample_buffer.g_entry*.u_gate.u_cell* [$inst getName]]} continue
         lappend root_gates $inst
     }

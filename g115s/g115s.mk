@@ -88,10 +88,10 @@ $(G115S_RUN)/5_global_route.odb: $(G115S_RUN)/5_global_route.sha
 
 # DETAILED ROUTE
 g115s-route: $(G115S_RUN)/6_route.odb
-$(G115S_RUN)/6_route.sha: $(G115S_COMMON) flow/detailed_route.tcl $(G115S_RUN)/5_global_route.odb FORCE | $(G115S)/tree.done
+$(G115S_RUN)/6_route.sha: $(G115S_COMMON) g115s/detailed_route.tcl $(G115S_RUN)/5_global_route.odb FORCE | $(G115S)/tree.done
 	$(inputs_hash)
 $(G115S_RUN)/6_route.odb: $(G115S_RUN)/6_route.sha
-	$(G115S_IN) $(PNR) flow/detailed_route.tcl >$(G115S_ABS)/6_route.log 2>&1 || (tail -20 $(G115S_ABS)/6_route.log; exit 1)
+	$(G115S_IN) $(PNR) $(abspath g115s/detailed_route.tcl) >$(G115S_ABS)/6_route.log 2>&1 || (tail -20 $(G115S_ABS)/6_route.log; exit 1)
 	cat $(G115S_RUN)/6_route.rpt
 
 # FINAL LAYOUT AND GDS

@@ -56,46 +56,58 @@ proc row_holds {y lx ux} {
 }
 
 # CLUSTER FOOTPRINT
-# The masters fill two rows in turn, one site apart, so that every pin stays reachable for
-# a later metal change.
+# The masters are packed widest first into a narrow stack of rows, one site apart, so that
+# a cluster in a pin channel leaves room beside the macros' pins and every pin stays
+# reachable for a later metal change.
 set tie_master [$db findMaster $spare_tie]
-set cluster_rows {{} {}}
-set row_widths {0 0}
+set cluster_rows [lrepeat $spare_cluster_rows {}]
+set row_widths [lrepeat $spare_cluster_rows 0]
+set items {}
 set index 0
 foreach name [concat $spare_masters [list $spare_tie]] {
     set master [$db findMaster $name]
     if {$master eq "NULL"} { error "spares: no master $name" }
-    set row [expr {[lindex $row_widths 0] <= [lindex $row_widths 1] ? 0 : 1}]
-    lset cluster_rows $row [concat [lindex $cluster_rows $row] [list [list $index $master]]]
-    lset row_widths $row [expr {[lindex $row_widths $row] + [$master getWidth] + $site_width}]
+    lappend items [list $index $master [$master getWidth]]
     incr index
 }
-set footprint_width [expr {max([lindex $row_widths 0], [lindex $row_widths 1])}]
-if {$footprint_width > [dbu $spare_row_width]} {
-    error "spares: a cluster row needs [expr {$footprint_width / double($dbu)}] um"
+foreach item [lsort -integer -decreasing -index 2 [lsort -integer -index 0 $items]] {
+    lassign $item index master width
+    set row 0
+    for {set other 1} {$other < $spare_cluster_rows} {incr other} {
+        if {[lindex $row_widths $other] < [lindex $row_widths $row]} { set row $other }
+    }
+    lset cluster_rows $row [concat [lindex $cluster_rows $row] [list [list $index $master]]]
+    lset row_widths $row [expr {[lindex $row_widths $row] + $width + $site_width}]
 }
+set footprint_width [tcl::mathfunc::max {*}$row_widths]
+set footprint_height [expr {$spare_cluster_rows * $row_height}]
+puts [format "spares: cluster of %d rows, %.3f um wide" $spare_cluster_rows [expr {$footprint_width / double($dbu)}]]
 
-# The free footprint nearest to x, y (lower-left corner), searched outward by distance.
+# The free footprint nearest to x, y (lower-left corner), searched outward by distance. Every
+# row of the stack must hold it.
 proc find_site {x y} {
-    global row_ys site_width row_height footprint_width core
+    global row_ys site_width row_height footprint_width footprint_height core spare_cluster_rows
     set x [expr {$x - $footprint_width / 2}]
     set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
     set best ""
     set best_distance 0
     foreach y0 $row_ys {
-        set dy [expr {abs($y0 + $row_height - $y)}]
+        set dy [expr {abs($y0 + $footprint_height / 2 - $y)}]
         if {$best ne "" && $dy >= $best_distance} continue
-        set y1 [expr {$y0 + $row_height}]
         for {set step 0} {$step < 400} {incr step} {
             set dx [expr {$step * $site_width}]
             if {$best ne "" && $dx + $dy >= $best_distance} break
             foreach x0 [list [expr {$x + $dx}] [expr {$x - $dx}]] {
                 set x1 [expr {$x0 + $footprint_width}]
-                set orient0 [row_holds $y0 $x0 $x1]
-                set orient1 [row_holds $y1 $x0 $x1]
-                if {$orient0 eq "" || $orient1 eq ""} continue
-                if {[overlaps $x0 $y0 $x1 [expr {$y1 + $row_height}]]} continue
-                set best [list $x0 $y0 $orient0 $orient1]
+                set orients {}
+                for {set row 0} {$row < $spare_cluster_rows} {incr row} {
+                    set orient [row_holds [expr {$y0 + $row * $row_height}] $x0 $x1]
+                    if {$orient eq ""} break
+                    lappend orients $orient
+                }
+                if {[llength $orients] < $spare_cluster_rows} continue
+                if {[overlaps $x0 $y0 $x1 [expr {$y0 + $footprint_height}]]} continue
+                set best [list $x0 $y0 $orients]
                 set best_distance [expr {$dx + $dy}]
                 break
             }
@@ -110,16 +122,18 @@ set scan_enable [$block findNet scan_en]
 set clusters {}
 
 proc add_cluster {x y} {
-    global block db clusters cluster_rows site_width row_height clock_net scan_enable obstacles spare_masters
+    global block db clusters cluster_rows site_width row_height clock_net scan_enable obstacles spare_masters \
+        spare_cluster_rows footprint_height
     set site [find_site $x $y]
     if {$site eq ""} { return 0 }
-    lassign $site x0 y0 orient0 orient1
+    lassign $site x0 y0 orients
     set number [llength $clusters]
     set prefix [format "spare_c%03d" $number]
     set tie_net [odb::dbNet_create $block ${prefix}_tie_lo]
     $tie_net setSigType SIGNAL
     set members {}
-    foreach row {0 1} orient [list $orient0 $orient1] {
+    for {set row 0} {$row < $spare_cluster_rows} {incr row} {
+        set orient [lindex $orients $row]
         set cx $x0
         set cy [expr {$y0 + $row * $row_height}]
         foreach item [lindex $cluster_rows $row] {
@@ -156,7 +170,7 @@ proc add_cluster {x y} {
         }
     }
     $tie_net setDoNotTouch 1
-    set box [list $x0 $y0 [expr {$x0 + $::footprint_width}] [expr {$y0 + 2 * $row_height}]]
+    set box [list $x0 $y0 [expr {$x0 + $::footprint_width}] [expr {$y0 + $footprint_height}]]
     lappend obstacles $box
     lappend clusters [list $prefix $box]
     return 1
@@ -263,9 +277,8 @@ puts [format "spares: %d clusters, %d spare cells, %.2f%% of %d instances now" \
     [llength $clusters] $spare_cells [expr {100.0 * $spare_cells / $instances}] $instances]
 
 # SAMPLE ENTRY GATES
-# Each entry's gate goes to the centre of its registers' box in the west strip, beside the
-# smp_valid pin. Left where the first placement put it, one gate read 55 ps less slack at
-# global routing.
+# Each entry's gate goes to the centre of its registers' box, where the tree takes it as one
+# of its branches.
 for {set entry 0} {$entry < 4} {incr entry} {
     set gate [$block findInst "u_sample_buffer.g_entry\[$entry\].u_gate.u_cell"]
     if {$gate eq "NULL"} { error "spares: no gate for sample entry $entry" }

@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Writes a copy of a DEF with the first M5 wire of one net moved across by a track, as a
-bad input that the layout comparison must reject. Without a net name the first net of the
-DEF with an M5 wire is taken."""
 
 import argparse
 import re
@@ -9,6 +6,9 @@ import sys
 
 
 def main():
+    """Writes a copy of a DEF with the first M5 wire of one net moved across by a track, as a
+    bad input that the layout comparison must reject. Without a net name the first net of the
+    DEF with an M5 wire is taken."""
     parser = argparse.ArgumentParser()
     parser.add_argument('--def', dest='def_path', required=True)
     parser.add_argument('--net')

@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Compares the ECO 2 layout with its base, both as DEF. Fails unless the change is metal-only
-up to M4: the same components in the same places, the same pins and power wiring, every
-net's wiring on V4 and above as in the base, every tapped net's whole wiring kept, and the
-spares' tie nets losing exactly the inputs of the used spares."""
 
 import argparse
 import collections
@@ -16,6 +12,10 @@ SPARE = re.compile(r'^(spare_c\d+)_\d\d_(\w+)$')
 
 
 def main():
+    """Compares the ECO 2 layout with its base, both as DEF. Fails unless the change is metal-only
+    up to M4: the same components in the same places, the same pins and power wiring, every
+    net's wiring on V4 and above as in the base, every tapped net's whole wiring kept, and the
+    spares' tie nets losing exactly the inputs of the used spares."""
     parser = argparse.ArgumentParser()
     parser.add_argument('--base', required=True)
     parser.add_argument('--eco', required=True)

@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Lists the routing violations of the ECO layout that the base lacks, both from the router's
-check of the whole layout. Each tapped net in one of them has its branch anchor written to
-the avoid list, so that the next routing round takes another pin. Fails while any is left."""
 
 import argparse
 import collections
@@ -15,6 +12,9 @@ def violations(path):
 
 
 def main():
+    """Lists the routing violations of the ECO layout that the base lacks, both from the router's
+    check of the whole layout. Each tapped net in one of them has its branch anchor written to
+    the avoid list, so that the next routing round takes another pin. Fails while any is left."""
     parser = argparse.ArgumentParser()
     parser.add_argument('--base', required=True, help='routing check of the base')
     parser.add_argument('--eco', required=True, help='routing check of the ECO layout')

@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Scratch DEF of the ECO 2 routing session. Each tapped net lends its router a branch net:
-the new loads, and the existing pin nearest them with the net's via on it. The rest of the
-tapped net's wiring goes to the branch as special wire, so that the router keeps it and
-counts it as the branch's own metal, except the shapes on the pins that stay with the
-tapped net."""
 
 import argparse
 import re
@@ -116,6 +111,11 @@ def on_pin(element, shapes, widths):
 
 
 def main():
+    """Scratch DEF of the ECO 2 routing session. Each tapped net lends its router a branch net:
+    the new loads, and the existing pin nearest them with the net's via on it. The rest of the
+    tapped net's wiring goes to the branch as special wire, so that the router keeps it and
+    counts it as the branch's own metal, except the shapes on the pins that stay with the
+    tapped net."""
     parser = argparse.ArgumentParser()
     parser.add_argument('--def', dest='def_path', required=True)
     parser.add_argument('--lef', required=True)

@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Splices the wiring of the ECO 2 routing session into the patched DEF. New nets and nets
-that lost a pin take their routed wiring whole. A tapped net keeps all of its wiring and
-gains the wires and vias that the router added to its branch net."""
 
 import argparse
 import collections
@@ -75,6 +72,9 @@ def branch_path(base, gained, new_pins, old_pins, widths):
 
 
 def main():
+    """Splices the wiring of the ECO 2 routing session into the patched DEF. New nets and nets
+    that lost a pin take their routed wiring whole. A tapped net keeps all of its wiring and
+    gains the wires and vias that the router added to its branch net."""
     parser = argparse.ArgumentParser()
     parser.add_argument('--patched', required=True)
     parser.add_argument('--scratch', required=True)

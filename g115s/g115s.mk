@@ -88,10 +88,10 @@ $(G115S_RUN)/5_global_route.odb: $(G115S_RUN)/5_global_route.sha
 
 # DETAILED ROUTE
 g115s-route: $(G115S_RUN)/6_route.odb
-$(G115S_RUN)/6_route.sha: $(G115S_COMMON) g115s/detailed_route.tcl $(G115S_RUN)/5_global_route.odb FORCE | $(G115S)/tree.done
+$(G115S_RUN)/6_route.sha: $(G115S_COMMON) flow/detailed_route.tcl $(G115S_RUN)/5_global_route.odb FORCE | $(G115S)/tree.done
 	$(inputs_hash)
 $(G115S_RUN)/6_route.odb: $(G115S_RUN)/6_route.sha
-	$(G115S_IN) $(PNR) $(abspath g115s/detailed_route.tcl) >$(G115S_ABS)/6_route.log 2>&1 || (tail -20 $(G115S_ABS)/6_route.log; exit 1)
+	$(G115S_IN) $(PNR) flow/detailed_route.tcl >$(G115S_ABS)/6_route.log 2>&1 || (tail -20 $(G115S_ABS)/6_route.log; exit 1)
 	cat $(G115S_RUN)/6_route.rpt
 
 # FINAL LAYOUT AND GDS
@@ -127,7 +127,7 @@ G115S_SPARE_DEF ?= $(G115S_RUN)/8_eco.def
 G115S_SPARE_WORK ?= $(G115S)/spare_check
 G115S_SPARE_CHECK = python3 g115s/check_spares.py --kit $(KIT) --settings g115s/settings.tcl
 
-.PHONY: g115s-spare-check g115s-spare-check-bad g115s-spare-map g115s-equiv g115s-flow-check g115s-checks
+.PHONY: g115s-spare-check g115s-spare-check-bad g115s-spare-map g115s-equiv g115s-declone-bad g115s-flow-check g115s-checks
 g115s-spare-check: $(G115S_RUN)/8_eco.odb
 	$(G115S_SPARE_CHECK) --def $(G115S_SPARE_DEF)
 
@@ -153,10 +153,24 @@ g115s-spare-map: $(G115S_RUN)/8_eco.odb
 
 # EQUIVALENCE
 # The base's final netlist against the grade's RTL, with scan_en held low and without
-# scan_out. The spare cells drive nothing.
+# scan_out. The spare cells drive nothing. The equivalence checker relates no registers
+# behind a cloned clock gate, so each clone is first folded into its original, which the
+# folding script allows only for a clone with its original's master, clock, enable and test
+# enable.
 g115s-equiv: $(G115S_RUN)/8_eco.odb $(G115_RUN)/0_synth.v
+	mkdir -p $(G115S)/equiv
+	python3 g115s/declone.py --netlist $(G115S_RUN)/8_eco.v --out $(G115S)/equiv/8_eco.folded.v
 	$(EQUIV_ENV) RTL_FILES="$(G115_RTL)" HOLD=scan_en=0 REMOVE_PORTS=scan_out \
-	    tools/equiv.sh $(G115S_RUN)/8_eco.v $(G115_RUN)/synth/stages build/equiv/g115s/equiv_final
+	    tools/equiv.sh $(G115S)/equiv/8_eco.folded.v $(G115_RUN)/synth/stages build/equiv/g115s/equiv_final
+
+# The folding must refuse a clone whose enable is another entry's.
+g115s-declone-bad: $(G115S_RUN)/8_eco.odb
+	mkdir -p $(G115S)/equiv
+	python3 g115s/declone_fault.py --netlist $(G115S_RUN)/8_eco.v --out $(G115S)/equiv/bad.v
+	@if python3 g115s/declone.py --netlist $(G115S)/equiv/bad.v --out $(G115S)/equiv/bad.folded.v; then \
+	    echo "g115s-declone-bad: FAIL a clone on another entry's enable was folded"; exit 1; \
+	else echo "g115s-declone-bad: PASS the folding refused a clone on another entry's enable"; fi
+	rm -f $(G115S)/equiv/bad.v $(G115S)/equiv/bad.folded.v
 
 g115s-early: $(G115S_RUN)/3_place.odb
 	$(SIGNOFF) run signoff/$(TOP)_g115s.toml --early $(G115S_RUN)/3_place.def -j 4 --out build/signoff/g115s_early

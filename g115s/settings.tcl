@@ -103,16 +103,21 @@ set spare_masters {
 set spare_tie TIELOx1_ASAP7_75t_L
 set spare_reach 25.0           ;# um, x plus y, from any row point to a cluster
 set spare_share_min 0.01       ;# of the base's instances
-set spare_cluster_rows 6        ;# rows of one cluster's stack
+set spare_row_width 4.4        ;# um, each cluster fills two rows
 set spare_strip_pitch 30.0     ;# um along a vertical strip
 set spare_centre_pitch {26.0 20.0}
 set spare_north_pitch 26.0
 
-# SAMPLE PORT
-# The sample buffer's entry gates are kept out of the root gates' block at the core centre,
-# so that the tree clocks them among their registers and not near its root.
+# SAMPLE BUFFER ENTRY GATES
+# Each entry's gate is cloned for every group of at most this many of its registers, and
+# the clones sit among their registers at the tree's leaves instead of at its root.
+set entry_gate_group 32
 set sample_port_budget 430      ;# ps, smp_valid's input delay in func.sdc
 set sample_port_aim 60          ;# ps past it for placement, the tree and global routing
+set sample_region_cells {
+    u_sample_buffer.g_entry* u_sample_buffer.count* u_sample_buffer.write_pointer*
+    u_sample_buffer.smp_ready*
+}
 
 # Placement, the tree and global routing aim past the sample port's budget on smp_valid, so
 # that the entry gates' enables keep their margin on any placement. Reports and sign-off

@@ -56,58 +56,46 @@ proc row_holds {y lx ux} {
 }
 
 # CLUSTER FOOTPRINT
-# The masters are packed widest first into a narrow stack of rows, one site apart, so that
-# a cluster in a pin channel leaves room beside the macros' pins and every pin stays
-# reachable for a later metal change.
+# The masters fill two rows in turn, one site apart, so that every pin stays reachable for
+# a later metal change.
 set tie_master [$db findMaster $spare_tie]
-set cluster_rows [lrepeat $spare_cluster_rows {}]
-set row_widths [lrepeat $spare_cluster_rows 0]
-set items {}
+set cluster_rows {{} {}}
+set row_widths {0 0}
 set index 0
 foreach name [concat $spare_masters [list $spare_tie]] {
     set master [$db findMaster $name]
     if {$master eq "NULL"} { error "spares: no master $name" }
-    lappend items [list $index $master [$master getWidth]]
+    set row [expr {[lindex $row_widths 0] <= [lindex $row_widths 1] ? 0 : 1}]
+    lset cluster_rows $row [concat [lindex $cluster_rows $row] [list [list $index $master]]]
+    lset row_widths $row [expr {[lindex $row_widths $row] + [$master getWidth] + $site_width}]
     incr index
 }
-foreach item [lsort -integer -decreasing -index 2 [lsort -integer -index 0 $items]] {
-    lassign $item index master width
-    set row 0
-    for {set other 1} {$other < $spare_cluster_rows} {incr other} {
-        if {[lindex $row_widths $other] < [lindex $row_widths $row]} { set row $other }
-    }
-    lset cluster_rows $row [concat [lindex $cluster_rows $row] [list [list $index $master]]]
-    lset row_widths $row [expr {[lindex $row_widths $row] + $width + $site_width}]
+set footprint_width [expr {max([lindex $row_widths 0], [lindex $row_widths 1])}]
+if {$footprint_width > [dbu $spare_row_width]} {
+    error "spares: a cluster row needs [expr {$footprint_width / double($dbu)}] um"
 }
-set footprint_width [tcl::mathfunc::max {*}$row_widths]
-set footprint_height [expr {$spare_cluster_rows * $row_height}]
-puts [format "spares: cluster of %d rows, %.3f um wide" $spare_cluster_rows [expr {$footprint_width / double($dbu)}]]
 
-# The free footprint nearest to x, y (lower-left corner), searched outward by distance. Every
-# row of the stack must hold it.
+# The free footprint nearest to x, y (lower-left corner), searched outward by distance.
 proc find_site {x y} {
-    global row_ys site_width row_height footprint_width footprint_height core spare_cluster_rows
+    global row_ys site_width row_height footprint_width core
     set x [expr {$x - $footprint_width / 2}]
     set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
     set best ""
     set best_distance 0
     foreach y0 $row_ys {
-        set dy [expr {abs($y0 + $footprint_height / 2 - $y)}]
+        set dy [expr {abs($y0 + $row_height - $y)}]
         if {$best ne "" && $dy >= $best_distance} continue
+        set y1 [expr {$y0 + $row_height}]
         for {set step 0} {$step < 400} {incr step} {
             set dx [expr {$step * $site_width}]
             if {$best ne "" && $dx + $dy >= $best_distance} break
             foreach x0 [list [expr {$x + $dx}] [expr {$x - $dx}]] {
                 set x1 [expr {$x0 + $footprint_width}]
-                set orients {}
-                for {set row 0} {$row < $spare_cluster_rows} {incr row} {
-                    set orient [row_holds [expr {$y0 + $row * $row_height}] $x0 $x1]
-                    if {$orient eq ""} break
-                    lappend orients $orient
-                }
-                if {[llength $orients] < $spare_cluster_rows} continue
-                if {[overlaps $x0 $y0 $x1 [expr {$y0 + $footprint_height}]]} continue
-                set best [list $x0 $y0 $orients]
+                set orient0 [row_holds $y0 $x0 $x1]
+                set orient1 [row_holds $y1 $x0 $x1]
+                if {$orient0 eq "" || $orient1 eq ""} continue
+                if {[overlaps $x0 $y0 $x1 [expr {$y1 + $row_height}]]} continue
+                set best [list $x0 $y0 $orient0 $orient1]
                 set best_distance [expr {$dx + $dy}]
                 break
             }
@@ -122,18 +110,16 @@ set scan_enable [$block findNet scan_en]
 set clusters {}
 
 proc add_cluster {x y} {
-    global block db clusters cluster_rows site_width row_height clock_net scan_enable obstacles spare_masters \
-        spare_cluster_rows footprint_height
+    global block db clusters cluster_rows site_width row_height clock_net scan_enable obstacles spare_masters
     set site [find_site $x $y]
     if {$site eq ""} { return 0 }
-    lassign $site x0 y0 orients
+    lassign $site x0 y0 orient0 orient1
     set number [llength $clusters]
     set prefix [format "spare_c%03d" $number]
     set tie_net [odb::dbNet_create $block ${prefix}_tie_lo]
     $tie_net setSigType SIGNAL
     set members {}
-    for {set row 0} {$row < $spare_cluster_rows} {incr row} {
-        set orient [lindex $orients $row]
+    foreach row {0 1} orient [list $orient0 $orient1] {
         set cx $x0
         set cy [expr {$y0 + $row * $row_height}]
         foreach item [lindex $cluster_rows $row] {
@@ -170,7 +156,7 @@ proc add_cluster {x y} {
         }
     }
     $tie_net setDoNotTouch 1
-    set box [list $x0 $y0 [expr {$x0 + $::footprint_width}] [expr {$y0 + $footprint_height}]]
+    set box [list $x0 $y0 [expr {$x0 + $::footprint_width}] [expr {$y0 + 2 * $row_height}]]
     lappend obstacles $box
     lappend clusters [list $prefix $box]
     return 1
@@ -276,26 +262,65 @@ set instances [llength [$block getInsts]]
 puts [format "spares: %d clusters, %d spare cells, %.2f%% of %d instances now" \
     [llength $clusters] $spare_cells [expr {100.0 * $spare_cells / $instances}] $instances]
 
-# SAMPLE ENTRY GATES
-# Each entry's gate goes to the centre of its registers' box, where the tree takes it as one
-# of its branches.
+# SAMPLE BUFFER ENTRY GATES
+# One gate for each entry drove 256 registers across the west half of the core, so the tree
+# clocked it near its root and its enable from smp_valid had 150 ps less than the port
+# budget. Each gate is cloned for every group of registers, split by halves at the median of
+# the longer side, and each clone goes to its group's centre.
+proc split_groups {sinks size} {
+    if {[llength $sinks] <= $size} { return [list $sinks] }
+    set xs [lmap item $sinks { lindex $item 1 }]
+    set ys [lmap item $sinks { lindex $item 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [split_groups [lrange $sorted $half end] $size]
+}
+
+set clones 0
 for {set entry 0} {$entry < 4} {incr entry} {
     set gate [$block findInst "u_sample_buffer.g_entry\[$entry\].u_gate.u_cell"]
     if {$gate eq "NULL"} { error "spares: no gate for sample entry $entry" }
-    set xs {}
-    set ys {}
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm getInst] eq $gate} continue
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            if {[$iterm getInst] eq $gate} continue
+            lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+        }
     }
-    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
-    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
-    puts [format "entry gates: sample entry %d, %d registers, gate at %.2f %.2f um" $entry [llength $xs] \
-        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set groups [split_groups $sinks $entry_gate_group]
+    set number 0
+    foreach group $groups {
+        set xs [lmap item $group { lindex $item 1 }]
+        set ys [lmap item $group { lindex $item 2 }]
+        set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+        set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+        if {$number == 0} {
+            set clone $gate
+        } else {
+            set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$number"]
+            foreach pin {CLK ENA SE} {
+                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            if {[$gate getGroup] ne "NULL"} { [$gate getGroup] addInst $clone }
+            set net [odb::dbNet_create $block "[$gated getName]_clone$number"]
+            $net setSigType CLOCK
+            [$clone findITerm GCLK] connect $net
+            foreach item $group {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr clones
+        }
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        incr number
+    }
+    puts "entry gates: sample entry $entry, [llength $sinks] registers, [llength $groups] gates"
 }
+puts "entry gates: $clones clones"
 
 write_stage 3s_spares

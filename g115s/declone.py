@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+"""Merge the base's cloned sample entry gates back into their originals.
+
+The equivalence checker finds no relation between registers whose clock gate is cloned, so
+the proof takes the final netlist with every clone folded into its original. A clone may be
+folded only if it is the original's master and takes the original's clock, enable and test
+enable nets; the script fails otherwise, and on anything it can't read.
+"""
+import argparse
+import re
+import sys
+
+INSTANCE = re.compile(r"\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^\s()]+)\s*\)")
+TOKEN = re.compile(r"\\\S+\s|[A-Za-z_][\w$]*(?:\[\d+\])?")
+CLONE = re.compile(r"^(.*)_clone(\d+)$")
+
+
+def fail(message):
+    print(f"declone: FAIL {message}")
+    sys.exit(1)
+
+
+def name_key(name):
+    return name.strip()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--gates", default=r"^\\u_sample_buffer\.g_entry\[\d+\]\.u_gate\.u_cell$")
+    args = parser.parse_args()
+
+    try:
+        text = open(args.netlist).read()
+    except OSError as error:
+        fail(f"{args.netlist} can't be read: {error}")
+    statements = text.split(";")
+    gate_pattern = re.compile(args.gates)
+
+    # INSTANCES
+    gates = {}
+    clones = {}
+    for index, statement in enumerate(statements):
+        match = INSTANCE.match(statement)
+        if not match or not match.group(1).startswith("ICG"):
+            continue
+        master, name, body = match.groups()
+        pins = {pin: name_key(net) for pin, net in PIN.findall(body)}
+        clone = CLONE.match(name_key(name))
+        if clone and gate_pattern.match(clone.group(1)):
+            clones[name_key(name)] = (index, master, pins, clone.group(1))
+        elif gate_pattern.match(name_key(name)):
+            gates[name_key(name)] = (index, master, pins)
+    if not gates:
+        fail("no gate matches the pattern")
+    if not clones:
+        fail("no clone found")
+
+    # SOUNDNESS
+    # A clock gate's output is a function of its clock, enable and test enable alone, so a
+    # clone with the same master and the same three nets drives the same clock as its original.
+    renames = {}
+    drop = set()
+    for name, (index, master, pins, original) in sorted(clones.items()):
+        if original not in gates:
+            fail(f"{name} has no original {original}")
+        _, original_master, original_pins = gates[original]
+        if master != original_master:
+            fail(f"{name} is {master}, its original {original_master}")
+        for pin in ("CLK", "ENA", "SE", "GCLK"):
+            if pin not in pins or pin not in original_pins:
+                fail(f"{name} or its original has no {pin} connection")
+        for pin in ("CLK", "ENA", "SE"):
+            if pins[pin] != original_pins[pin]:
+                fail(f"{name}/{pin} is on {pins[pin]}, its original's on {original_pins[pin]}")
+        renames[pins["GCLK"]] = original_pins["GCLK"]
+        drop.add(index)
+
+    # MERGE
+    kept = []
+    for index, statement in enumerate(statements):
+        if index in drop:
+            continue
+        declaration = re.match(r"\s*wire\s+(\\\S+\s|\S+)\s*$", statement)
+        if declaration and name_key(declaration.group(1)) in renames:
+            continue
+        kept.append(statement)
+    merged = ";".join(kept)
+
+    def rename(match):
+        token = match.group(0)
+        key = name_key(token)
+        if key in renames:
+            target = renames[key]
+            return target + " " if target.startswith("\\") else target
+        return token
+
+    merged = TOKEN.sub(rename, merged)
+    with open(args.out, "w") as out:
+        out.write(merged)
+    print(f"declone: PASS {len(clones)} clones of {len(gates)} gates folded, each with its original's "
+          f"master, clock, enable and test enable")
+
+
+if __name__ == "__main__":
+    main()

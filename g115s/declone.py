@@ -3,8 +3,9 @@
 
 The equivalence checker finds no relation between registers whose clock gate is cloned, so
 the proof takes the final netlist with every clone folded into its original. A clone may be
-folded only if it is the original's master and takes the original's clock, enable and test
-enable nets; the script fails otherwise, and on anything it can't read.
+folded only if it is the original's master and its clock, enable and test enable nets come
+from the original's through buffers and inverters of the same parity alone; the script fails otherwise, and on anything it
+can't read.
 """
 import argparse
 import re
@@ -40,14 +41,22 @@ def main():
     gate_pattern = re.compile(args.gates)
 
     # INSTANCES
+    # Buffers and inverters are followed back to their first driver, with the inversions
+    # counted, so that nets which the tree builder or the repair split count as one signal.
     gates = {}
     clones = {}
+    buffered = {}
     for index, statement in enumerate(statements):
         match = INSTANCE.match(statement)
-        if not match or not match.group(1).startswith("ICG"):
+        if not match:
             continue
         master, name, body = match.groups()
         pins = {pin: name_key(net) for pin, net in PIN.findall(body)}
+        if re.match(r"(BUF|HB|INV)", master) and set(pins) >= {"A", "Y"}:
+            buffered[pins["Y"]] = (pins["A"], master.startswith("INV"))
+            continue
+        if not master.startswith("ICG"):
+            continue
         clone = CLONE.match(name_key(name))
         if clone and gate_pattern.match(clone.group(1)):
             clones[name_key(name)] = (index, master, pins, clone.group(1))
@@ -61,6 +70,15 @@ def main():
     # SOUNDNESS
     # A clock gate's output is a function of its clock, enable and test enable alone, so a
     # clone with the same master and the same three nets drives the same clock as its original.
+    def source(net):
+        seen = set()
+        inverted = False
+        while net in buffered and net not in seen:
+            seen.add(net)
+            net, inverts = buffered[net]
+            inverted ^= inverts
+        return net + (" inverted" if inverted else "")
+
     renames = {}
     drop = set()
     for name, (index, master, pins, original) in sorted(clones.items()):
@@ -73,8 +91,9 @@ def main():
             if pin not in pins or pin not in original_pins:
                 fail(f"{name} or its original has no {pin} connection")
         for pin in ("CLK", "ENA", "SE"):
-            if pins[pin] != original_pins[pin]:
-                fail(f"{name}/{pin} is on {pins[pin]}, its original's on {original_pins[pin]}")
+            if source(pins[pin]) != source(original_pins[pin]):
+                fail(f"{name}/{pin} comes from {source(pins[pin])}, its original's from "
+                     f"{source(original_pins[pin])}")
         renames[pins["GCLK"]] = original_pins["GCLK"]
         drop.add(index)
 
@@ -101,7 +120,8 @@ def main():
     with open(args.out, "w") as out:
         out.write(merged)
     print(f"declone: PASS {len(clones)} clones of {len(gates)} gates folded, each with its original's "
-          f"master, clock, enable and test enable")
+          f"master and with clock, enable and test enable from its original's nets through buffers and "
+          f"inverter pairs")
 
 
 if __name__ == "__main__":

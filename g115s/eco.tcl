@@ -44,7 +44,8 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
 # PORT BUFFERS
 # Timing repair can fold an input's buffer into the logic behind it (smp_valid, whose budget
-# the flow tightens). Such an input gets a buffer of its own again, ahead of the setup repair.
+# the flow tightens). An input that reaches no buffer or inverter gets one of its own again,
+# ahead of the setup repair.
 set port_buffer_cell BUFx4_ASAP7_75t_L
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
@@ -52,11 +53,11 @@ foreach bterm [$block getBTerms] {
     if {$net eq "NULL" || [$net getName] in {clk hclk}} continue
     set loads [$net getITerms]
     if {![llength $loads]} continue
-    set logic 0
+    set buffered 0
     foreach load $loads {
-        if {![regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} { set logic 1 }
+        if {[regexp {^(BUF|HB|INV)} [[[$load getInst] getMaster] getName]]} { set buffered 1 }
     }
-    if {!$logic} continue
+    if {$buffered} continue
     insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name [$net getName]_port \
         -net_name [$net getName]_port
     puts "eco: input [$net getName] buffered again"

@@ -3,9 +3,10 @@
 
 The equivalence checker finds no relation between registers whose clock gate is cloned, so
 the proof takes the final netlist with every clone folded into its original. A clone may be
-folded only if it is the original's master and its clock, enable and test enable nets come
-from the original's through buffers and inverters of the same parity alone; the script fails otherwise, and on anything it
-can't read.
+folded only if it is the original's master, its clock and test enable come from the
+original's nets through buffers and inverters of the same parity, and its enable does too or
+is listed for the combinational proof of g115s/prove_pairs.sh. The script fails otherwise,
+and on anything it can't read.
 """
 import argparse
 import re
@@ -30,6 +31,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--pairs", required=True, help="enable nets left to prove equal, one pair a line")
     parser.add_argument("--gates", default=r"^\\u_sample_buffer\.g_entry\[\d+\]\.u_gate\.u_cell$")
     args = parser.parse_args()
 
@@ -81,6 +83,7 @@ def main():
 
     renames = {}
     drop = set()
+    pairs = set()
     for name, (index, master, pins, original) in sorted(clones.items()):
         if original not in gates:
             fail(f"{name} has no original {original}")
@@ -90,10 +93,12 @@ def main():
         for pin in ("CLK", "ENA", "SE", "GCLK"):
             if pin not in pins or pin not in original_pins:
                 fail(f"{name} or its original has no {pin} connection")
-        for pin in ("CLK", "ENA", "SE"):
+        for pin in ("CLK", "SE"):
             if source(pins[pin]) != source(original_pins[pin]):
                 fail(f"{name}/{pin} comes from {source(pins[pin])}, its original's from "
                      f"{source(original_pins[pin])}")
+        if source(pins["ENA"]) != source(original_pins["ENA"]):
+            pairs.add((pins["ENA"], original_pins["ENA"]))
         renames[pins["GCLK"]] = original_pins["GCLK"]
         drop.add(index)
 
@@ -119,9 +124,11 @@ def main():
     merged = TOKEN.sub(rename, merged)
     with open(args.out, "w") as out:
         out.write(merged)
-    print(f"declone: PASS {len(clones)} clones of {len(gates)} gates folded, each with its original's "
-          f"master and with clock, enable and test enable from its original's nets through buffers and "
-          f"inverter pairs")
+    with open(args.pairs, "w") as out:
+        for pair in sorted(pairs):
+            out.write(" ".join(pair) + "\n")
+    print(f"declone: {len(clones)} clones of {len(gates)} gates folded, each with its original's master, clock "
+          f"and test enable; {len(pairs)} enables differ in structure and are left to the proof")
 
 
 if __name__ == "__main__":

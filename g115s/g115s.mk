@@ -154,23 +154,27 @@ g115s-spare-map: $(G115S_RUN)/8_eco.odb
 # EQUIVALENCE
 # The base's final netlist against the grade's RTL, with scan_en held low and without
 # scan_out. The spare cells drive nothing. The equivalence checker relates no registers
-# behind a cloned clock gate, so each clone is first folded into its original, which the
-# folding script allows only for a clone with its original's master, clock, enable and test
-# enable.
+# behind a cloned clock gate, so each clone is first folded into its original. A clone is
+# folded only with its original's master, clock and test enable, and with an enable that is
+# the original's or is proved equal to it for every register state and input.
+G115S_FOLD = python3 g115s/declone.py
 g115s-equiv: $(G115S_RUN)/8_eco.odb $(G115_RUN)/0_synth.v
 	mkdir -p $(G115S)/equiv
-	python3 g115s/declone.py --netlist $(G115S_RUN)/8_eco.v --out $(G115S)/equiv/8_eco.folded.v
+	$(G115S_FOLD) --netlist $(G115S_RUN)/8_eco.v --out $(G115S)/equiv/8_eco.folded.v --pairs $(G115S)/equiv/pairs.txt
+	g115s/prove_pairs.sh $(G115S_RUN)/8_eco.v $(G115S)/equiv/pairs.txt $(G115S)/equiv/pairs
 	$(EQUIV_ENV) RTL_FILES="$(G115_RTL)" HOLD=scan_en=0 REMOVE_PORTS=scan_out \
 	    tools/equiv.sh $(G115S)/equiv/8_eco.folded.v $(G115_RUN)/synth/stages build/equiv/g115s/equiv_final
 
-# The folding must refuse a clone whose enable is another entry's.
+# The folding must not go through for a clone that takes another entry's enable.
 g115s-declone-bad: $(G115S_RUN)/8_eco.odb
-	mkdir -p $(G115S)/equiv
-	python3 g115s/declone_fault.py --netlist $(G115S_RUN)/8_eco.v --out $(G115S)/equiv/bad.v
-	@if python3 g115s/declone.py --netlist $(G115S)/equiv/bad.v --out $(G115S)/equiv/bad.folded.v; then \
+	mkdir -p $(G115S)/equiv_bad
+	python3 g115s/declone_fault.py --netlist $(G115S_RUN)/8_eco.v --out $(G115S)/equiv_bad/bad.v
+	@if $(G115S_FOLD) --netlist $(G115S)/equiv_bad/bad.v --out $(G115S)/equiv_bad/bad.folded.v \
+	    --pairs $(G115S)/equiv_bad/pairs.txt && g115s/prove_pairs.sh $(G115S)/equiv_bad/bad.v \
+	    $(G115S)/equiv_bad/pairs.txt $(G115S)/equiv_bad/pairs; then \
 	    echo "g115s-declone-bad: FAIL a clone on another entry's enable was folded"; exit 1; \
 	else echo "g115s-declone-bad: PASS the folding refused a clone on another entry's enable"; fi
-	rm -f $(G115S)/equiv/bad.v $(G115S)/equiv/bad.folded.v
+	rm -f $(G115S)/equiv_bad/bad.v $(G115S)/equiv_bad/bad.folded.v
 
 g115s-early: $(G115S_RUN)/3_place.odb
 	$(SIGNOFF) run signoff/$(TOP)_g115s.toml --early $(G115S_RUN)/3_place.def -j 4 --out build/signoff/g115s_early

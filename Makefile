@@ -353,3 +353,5 @@ include eco/eco1.mk
 include g115/g115.mk
 include g115s/g115s.mk
 include eco/eco2.mk
+include eco/eco2_layout.mk
+include g115s/handoff.mk

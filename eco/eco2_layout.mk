@@ -105,8 +105,13 @@ eco2-compare-bad: $(ECO2_LAYOUT)/8_eco2.odb eco/eco2/compare_layout.py eco/eco2/
 # EQUIVALENCE
 # The ECO netlist against the patched RTL, with scan_en held low and without scan_out.
 eco2-equiv: $(ECO2_LAYOUT)/8_eco2.odb
+	mkdir -p $(ECO2_LAYOUT)/equiv
+	$(G115S_FOLD) --netlist $(ECO2_LAYOUT)/8_eco2.v --out $(ECO2_LAYOUT)/equiv/8_eco2.folded.v \
+	    --pairs $(ECO2_LAYOUT)/equiv/pairs.txt --rename "$$(python3 -c "import json; \
+	    print([s['instance'] for s in json.load(open('$(ECO2_LAYOUT)/edits.json'))['spares'] if s['role'] == 'again'][0])")=\u_config.again\$$_DFF_P_"
+	g115s/prove_pairs.sh $(ECO2_LAYOUT)/8_eco2.v $(ECO2_LAYOUT)/equiv/pairs.txt $(ECO2_LAYOUT)/equiv/pairs
 	$(EQUIV_ENV) RTL_FILES="$(ECO2_RTL)" HOLD=scan_en=0 REMOVE_PORTS=scan_out \
-	    tools/equiv.sh $(ECO2_LAYOUT)/8_eco2.v $(ECO2)/synth/stages build/equiv/eco2/equiv_layout
+	    tools/equiv.sh $(ECO2_LAYOUT)/equiv/8_eco2.folded.v $(ECO2)/synth/stages build/equiv/eco2/equiv_layout
 
 # SIGN-OFF DRAFT
 # Only the frozen and equivalence checks, each run in its own folder.

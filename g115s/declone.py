@@ -32,6 +32,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--pairs", required=True, help="enable nets left to prove equal, one pair a line")
+    parser.add_argument("--rename", nargs="*", default=[],
+                        help="OLD=NEW instance names of the proof copy, for a register that an ECO built from a spare")
     parser.add_argument("--gates", default=r"^\\u_sample_buffer\.g_entry\[\d+\]\.u_gate\.u_cell$")
     args = parser.parse_args()
 
@@ -101,6 +103,21 @@ def main():
             pairs.add((pins["ENA"], original_pins["ENA"]))
         renames[pins["GCLK"]] = original_pins["GCLK"]
         drop.add(index)
+
+    # REGISTER NAMES
+    # An instance name carries no function, so a spare flop that an ECO made into a register
+    # may take that register's name in the proof copy, where the checker pairs it by name.
+    for item in args.rename:
+        old, _, new = item.partition("=")
+        hits = [index for index, statement in enumerate(statements)
+                if (match := INSTANCE.match(statement)) and name_key(match.group(2)) == old]
+        if len(hits) != 1 or not new:
+            fail(f"--rename {item}: {len(hits)} instances named {old}")
+        match = INSTANCE.match(statements[hits[0]])
+        start = statements[hits[0]].index(match.group(2))
+        statements[hits[0]] = (statements[hits[0]][:start] + new + " "
+                               + statements[hits[0]][start + len(match.group(2)):])
+        print(f"declone: {old} named {new} in the proof copy")
 
     # MERGE
     kept = []

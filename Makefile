@@ -315,16 +315,21 @@ idle-power:
 	python3 tests/power/idle_ratio.py --load build/signoff/power_load/report.json --idle build/signoff/power_idle/report.json
 
 # SIGN-OFF
-# Every stage of release 1.0, of ECO 1 and of the speed grade G115 from the checked-out
-# files, the whole sign-off run of each, then the project's own checks on the three layouts.
-.PHONY: signoff release
-signoff: final eco1 g115
+# Every stage of release 1.0, of ECO 1, of the speed grade G115, of the spare-cell base and of
+# ECO 2 from the checked-out files, the whole sign-off run of each, then the project's own
+# checks on the five layouts. ECO 2's stage reads the base's layout, so the base comes first.
+.PHONY: signoff release signoff-layouts
+signoff-layouts: final eco1 g115 g115s
+	$(MAKE) --no-print-directory eco2-layout
+signoff: signoff-layouts
 	signoff/run_all.sh
 
 # A release run: the same with the release bars, then the hand-off views of both grades, the
-# ECO layout's at 1.05 GHz and the G115 layout's at 1.15 GHz. The abstract of release 1.1 is
-# compared with that of release 1.0, and the grade's with that of release 1.1.
-release: final eco1 g115
+# ECO layout's at 1.05 GHz and the G115 layout's at 1.15 GHz, then ECO 2's views and the
+# base's GDS, netlist and spare map. The abstract of release 1.1 is compared with that of
+# release 1.0, the grade's with that of release 1.1, and ECO 2's and the base's with the
+# grade's.
+release: signoff-layouts
 	SIGNOFF_FLAGS=--release signoff/run_all.sh
 	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(ECO1)/8_eco1
 	rm -rf build/handoff_1.0
@@ -336,6 +341,8 @@ release: final eco1 g115
 	$(MAKE) --no-print-directory g115-flow-check G115_HANDOFF=$(G115_HANDOFF_DIR)
 	python3 flow/compare_pins.py --lef $(HANDOFF)/$(TOP).lef $(G115_HANDOFF_DIR)/$(TOP).lef
 	$(MAKE) --no-print-directory g115-result-port
+	$(MAKE) --no-print-directory eco2-handoff
+	$(MAKE) --no-print-directory g115s-handoff
 
 # CONTINUOUS INTEGRATION
 # Every step of a landing's check, with one summary line at the end.

@@ -65,6 +65,7 @@ step kit make kit
         step g115s_flow_check make g115s-flow-check THREADS=8
         step g115s_early signoff_step vdsp_tile_g115s build/ci/g115s_early --early build/g115s/flow/3_place.def -j 4 --out build/signoff/ci_g115s_early
         step g115s_equivalence make g115s-equiv
+        step g115s_declone_bad make g115s-declone-bad
         step eco2_model bash -c "make eco2-src && cd build/eco2/src && python3 -m unittest discover model && python3 model/make_cases.py --check"
         step eco2_function signoff_step vdsp_tile_eco2 build/ci/eco2_function --only lock,design,bench -j 4 --out build/signoff/ci_eco2_function
         step eco2_assertion_mutant make eco2-assertion-mutant

@@ -8,7 +8,7 @@ ECO2_LEF = $(KIT)/lef/tech.lef
 ECO2_ENV = KIT=$(KIT) RUN=$(ECO2_LAYOUT) THREADS=$(THREADS) ECO2_BASE=$(ECO2_BASE).odb ECO2_OUT=$(ECO2_LAYOUT)
 ECO2_PYTHON = eco/eco2/def_reader.py eco/eco2/scratch_def.py eco/eco2/splice.py
 
-.PHONY: eco2-edits eco2-layout eco2-check eco2-compare eco2-compare-bad eco2-equiv eco2-signoff-draft
+.PHONY: eco2-edits eco2-layout eco2-check eco2-compare eco2-compare-bad eco2-equiv eco2-signoff-draft eco2-checks
 
 # NETLIST CHANGE
 # Spares chosen on the base's placement, the edit list and its summaries. The base is built
@@ -118,3 +118,21 @@ eco2-equiv: $(ECO2_LAYOUT)/8_eco2.odb
 eco2-signoff-draft: $(ECO2_LAYOUT)/8_eco2.odb
 	$(SIGNOFF) validate eco/eco2/signoff_draft.toml
 	$(SIGNOFF) run eco/eco2/signoff_draft.toml --only frozen,equiv -j 4 --out build/signoff/eco2_draft
+
+# PROJECT CHECKS ON THE ECO LAYOUT
+# Skew, SLVT share, scan shift through all 16 chains and the idle ratio, as on the base.
+eco2-checks: $(ECO2_LAYOUT)/8_eco2.odb
+	@status=0; \
+	for run in $(SKEW_RUNS); do \
+	    mode=$${run%/*}; corner=$${run#*/}; log=$(abspath $(ECO2_LAYOUT))/skew.$${mode}_$$corner.log; \
+	    ($(G115S_IN) DB=$(abspath $(ECO2_LAYOUT))/8_eco2.odb MODE=$$mode CORNER=$$corner $(PNR) flow/skew.tcl) >$$log 2>&1 || status=1; \
+	    grep '^skew' $$log || { tail -5 $$log; status=1; }; \
+	done; \
+	($(G115S_IN) NETLIST=$(abspath $(ECO2_LAYOUT))/8_eco2.v tclsh flow/slvt_share.tcl) || status=1; \
+	python3 tests/scan/run_scan.py --netlist $(ECO2_LAYOUT)/8_eco2.v --record $(G115S_RUN)/3_place.log \
+	    --work $(ECO2)/scan || status=1; \
+	$(SIGNOFF) run signoff/$(TOP)_eco2.toml --only power -D window=load -j 4 --out build/signoff/eco2_power_load || status=1; \
+	$(SIGNOFF) run signoff/$(TOP)_eco2.toml --only power -D window=idle -j 4 --out build/signoff/eco2_power_idle || status=1; \
+	python3 tests/power/idle_ratio.py --load build/signoff/eco2_power_load/report.json \
+	    --idle build/signoff/eco2_power_idle/report.json || status=1; \
+	exit $$status

@@ -11,7 +11,7 @@ for config in vdsp_tile vdsp_tile_eco1 vdsp_tile_g115 vdsp_tile_g115s vdsp_tile_
 done
 for target in check skew slvt scan-sim xcheck idle-power eco1-checks eco1-equiv \
     g115-checks g115-flow-check g115-equiv g115-buffer-proof \
-    g115s-checks g115s-flow-check g115s-equiv g115s-spare-check-bad \
+    g115s-checks g115s-flow-check g115s-equiv g115s-declone-bad g115s-spare-check-bad \
     eco2-checks eco2-compare eco2-compare-bad eco2-equiv; do
     make "$target" || status=1
 done

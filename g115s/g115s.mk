@@ -14,7 +14,7 @@ G115S_ENV = KIT=$(KIT) RUN=$(G115S_ABS) THREADS=$(THREADS)
 G115S_IN = cd $(G115S_TREE) && $(G115S_ENV)
 G115S_COMMON = g115s/settings.tcl flow/load.tcl flow/reports.tcl g115s/constraints/func.sdc
 
-.PHONY: g115s-tree g115s-global g115s-spares g115s-place g115s-cts g115s-global-route g115s-route g115s-final g115s \
+.PHONY: g115s-tree g115s-global g115s-spares g115s-place g115s-cts g115s-global-route g115s-route g115s-final g115s g115s-doc-picture \
     g115s-picture g115s-early g115s-paths
 
 # GENERATED TREE
@@ -211,3 +211,14 @@ g115s-checks: $(G115S_RUN)/8_eco.odb
 	python3 tests/power/idle_ratio.py --load build/signoff/g115s_power_load/report.json \
 	    --idle build/signoff/g115s_power_idle/report.json || status=1; \
 	exit $$status
+
+# Small copy of the base's picture for the README, drawn as the grade's is.
+g115s-doc-picture: doc/layout_g115s.png
+doc/layout_g115s.png: flow/picture.tcl flow/scale_picture.py $(G115S_RUN)/8_eco.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(G115S_RUN)/8_eco.def IMAGE=$(G115S_RUN)/layout.final.png RESOLUTION=0.25 \
+	    $(OPENROAD) flow/picture.tcl >$(G115S_RUN)/picture.final.log 2>&1
+	klayout -zz -rd source=$(G115S_RUN)/layout.final.png -rd target=$(G115S_RUN)/layout.small.png -rd width=560 \
+	    -r flow/scale_picture.py
+	@size=$$(stat -c %s $(G115S_RUN)/layout.small.png); \
+	    if [ $$size -gt 300000 ]; then echo "picture: $$size bytes, over 300 KB"; exit 1; fi
+	cp $(G115S_RUN)/layout.small.png $@

@@ -675,3 +675,277 @@ The macros' power comes from that view and from the 2.5 mW that the plan
 counts for each macro at 1.05 GHz (*Gilthead-VDSP tile plan*, Power), so it barely falls
 at idle although the chip enables are low then. The SRAM paths inside the tile are timed on
 the same view with a 10% derate, so their slack is an estimate too.
+
+Release 1.3
+-----------
+
+Release 1.3 has two layouts at 869 ps, in the outline and with the pins of
+release 1.2. The spare-cell base ``vdsp_tile_g115s`` is the G115 function
+with spare-cell clusters in its base layers, and ECO 2 ``vdsp_tile_eco2`` adds
+SAT bit 8 to it in metal alone. The array takes ECO 2. The base's hand-off
+has no timing views, since it is the base layers' record, not a block to
+place.
+
+Both hand-offs are written with the base's constraints, which differ from
+G115's only in the shift mode (Scan enable in the shift models). Each run
+compares the pins of its abstract with those of release 1.2
+(``build/handoff_g115/vdsp_tile.lef``, from ``make g115-handoff``) shape by
+shape, so a top that placed release 1.2 takes either layout without a
+change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Layout
+     - Folder
+     - Views
+   * - ``make eco2-handoff``
+     - ECO 2, ``build/eco2/layout/8_eco2``
+     - ``build/handoff_eco2``
+     - every file of the release 1.2 hand-off, under the same names
+   * - ``make g115s-handoff``
+     - base, ``build/g115s/flow/8_eco``
+     - ``build/handoff_g115s``
+     - ``vdsp_tile.gds``, ``vdsp_tile.lef``, ``vdsp_tile.v`` and
+       ``spare_map.csv``
+
+The spare map lists every spare cell and tie cell of the base, one a row:
+its cluster, instance, master, location and orientation, the net on each
+input and the net on each output. Its first line names the DEF that it was
+read from with that file's digest. The base holds 93 clusters, each of 16
+spare cells and a tie cell, and every gate output is open. In
+``vdsp_tile.v`` those outputs have no net (1,303 of them in the base), so a
+timer lists them among the drivers without parasitics. ``make g115s-handoff`` writes
+the map again from the layout and fails unless it equals the committed one,
+apart from the path of the DEF.
+
+Scan enable in the shift models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the base and ECO 2 the shift mode no longer holds ``scan_en``. It is
+timed as an input with the shift budget of 4 ns of the 10 ns period against
+both shift clocks, because it drives pins on both. Its loads on ``clk`` are
+the SE pins of chains 0 to 14 and the test enables of the core clock gates,
+and its loads on ``hclk`` are the SE pins of the 82 flops of chain 15. The
+shift models ``vdsp_tile_shift_SS`` and ``vdsp_tile_shift_FF`` therefore
+carry exactly these four arcs of ``scan_en``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Related pin
+     - Timing type
+     - Pins inside the tile
+   * - ``scan_en``
+     - ``clk``
+     - ``setup_rising``
+     - SE pins of chains 0 to 14, test enables of the core clock gates
+   * - ``scan_en``
+     - ``clk``
+     - ``hold_rising``
+     - SE pins of chains 0 to 14, test enables of the core clock gates
+   * - ``scan_en``
+     - ``hclk``
+     - ``setup_rising``
+     - SE pins of chain 15
+   * - ``scan_en``
+     - ``hclk``
+     - ``hold_rising``
+     - SE pins of chain 15
+
+The array must time ``scan_en`` in shift against both clock ports, setup and
+hold on each. The test program may then change ``scan_en`` between shift
+edges without stopping the clocks, as long as the change meets all four
+arcs. The functional models have no ``scan_en`` arc, since ``func`` still
+holds ``scan_en`` at 0.
+
+``scan_en`` is the only port with delays against both clocks in
+``shift_SS.sdc`` to ``shift_FF.sdc``. Its launch against one clock also
+reaches the pins of the other clock, and the crossing's bounded paths take
+those launches, without a hold check. This leaves nothing untimed, because
+every SE pin and test enable has its setup and hold from the launch
+against its own clock. A shift model written without the crossing's
+exceptions is still the same file, byte for byte. On the netlist and SPEF
+in shift, these launches are the only paths between the clocks that start
+at a port: the launch against ``clk`` reaches exactly the 82 SE pins of
+chain 15, and the launch against ``hclk`` exactly the SE pins and test
+enables that the launch against ``clk`` reaches.
+
+The hand-off checks the arcs of every model. It fails on a ``scan_en`` arc
+other than the four above, on a missing one, on any ``scan_en`` arc in a
+functional model, and on any other arc that joins the two clocks or runs
+from port to port. Its read check fails on any other port path between the
+clocks, on a ``scan_en`` path into the other clock that ends anywhere but
+at a scan enable pin, and on a scan enable pin that only one of the two
+launches reaches.
+
+Spare map
+~~~~~~~~~
+
+``g115s/spare_map.csv`` is written from the base's final DEF by
+``g115s/spare_map.py`` (``make g115s-spare-map``), and the release copies it to
+``build/handoff_g115s``. Its first line names the DEF and its digest. The
+base holds 93 identical clusters of 16 LVT spare cells and a TIELO: NAND2 x2,
+NOR2 x2, AND2, OR2, AOI22, OAI22, AO21, OA21, INV x2, BUFx4, HB1xp67 and
+SDFHx1 x2. Each cluster's gate inputs and flop D pins are on its own tie net
+(``spare_cNNN_tie_lo``) and the gate outputs are open. The spare flops are
+clocked by ungated core-clock leaves, take ``scan_en`` and sit in chains 0 to
+14, so a flop that an ECO uses has only its D rewired and its chain stays as
+it is. A spare flop has no reset: an ECO builds the synchronous reset from
+spare gates, as ECO 2 does. No row point of the base lies more than 25 um
+(x plus y) from a cluster. ECO 2 uses 21 of the spares, listed in its run
+record, so a later ECO on ECO 2 takes its spares from the map less those.
+
+The next metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A later change on this base follows ECO 2's stage, which runs from committed
+files on the base's routed database:
+
+#. Write the change in the RTL as a patch on ECO 2's sources, synthesize it as
+   the reference (``make eco2-synth`` is the pattern) and prove the synthesis
+   equal to the RTL. A register written behind a root clock gate is written on
+   the ungated clock with its hold in its next state, and an assertion checks
+   that it changes only while the gate is open (design review M1-2).
+#. Write the netlist change in spare masters and list each new cell's role, as
+   ``eco/eco2/netlist_change.tcl`` does; it takes spares by the timing of their
+   paths and puts a spare buffer on long taps.
+#. Route with every other net held (``eco/eco2/route.tcl`` and
+   ``eco/eco2/splice.py``): new nets on M2 to M4, each tapped net as a branch
+   from one of its pins, and its own wiring kept.
+#. Check the layout against the base (``eco/eco2/compare_layout.py``), fold
+   the cloned entry gates and prove the netlist equal to the RTL, and run the
+   whole sign-off with ``[frozen]`` from the base, V4 to V8 and M5 to M9 held.
+
+Only the masks of M1 to M4 and V1 to V3 change. If a net cannot be routed
+within M4, the limit rises by one layer pair, and the record says which net
+and why.
+
+ECO 2's register change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 adds bit 8 of SAT (offset 0x0A8), ``again``: set by a readout that clips
+an element whose SAT bit is already 1, cleared by writing 1 to bit 8, with a
+set winning over a clear in one cycle, reset by ``rst_n`` and not by
+``hresetn`` (interface note, *Saturation status*). Bits 31:9 read 0. The base
+reads bit 8 as 0, as releases 1.1 and 1.2 do. Software that computes its
+rescale from SAT reads bit 8 to learn that a block clipped again before the
+first clip was cleared.
+
+What differs from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 (G115)
+     - Base and ECO 2
+   * - Function
+     - release 1.1's
+     - base: the same; ECO 2: SAT bit 8
+   * - Outline, pins, macros, grid, chains
+     - 277.128 x 213.840 um, 798 pins
+     - the same; pins equal shape for shape
+   * - Spare cells
+     - none
+     - 93 clusters, 1,488 spare cells
+   * - ``scan_en`` in ``shift``
+     - held at 1, untimed
+     - timed against both clocks, four arcs in the shift models
+   * - Sample entry gates
+     - one an entry, at the tree's root
+     - cloned for every 32 registers, at the leaves
+   * - Hand-off
+     - every view
+     - ECO 2: every view; base: GDS, LEF, netlist and spare map
+
+Changes to these notes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sentences below hold for releases 1.1 and 1.2 but not for the base and
+ECO 2. Each is kept for those releases and gets the wording on the right
+for release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Section
+     - Releases 1.1 and 1.2
+     - Release 1.3
+   * - Hand-off views
+     - They cannot be, because no model arc joins the two clocks: every
+       setup, hold and clock-to-output arc of the five models has a related
+       pin of the same clock as its own pin, and the models have no arc from
+       port to port.
+     - They cannot be, because no model arc joins the two clocks: every arc
+       of the five models has a related pin of the same clock as its own
+       pin, except the four ``scan_en`` arcs of the shift models, whose pin
+       is timed against both clocks and each arc against one of them. The
+       models have no arc from port to port.
+   * - Hand-off views
+     - On the netlist and SPEF the timer finds no path between the clocks
+       that starts or ends at a port.
+     - On the netlist and SPEF the timer finds no path between the clocks
+       that starts or ends at a port in ``func``. In ``shift`` the only
+       such paths are the launches of ``scan_en`` into the scan enable pins
+       of the other clock.
+   * - Hand-off views
+     - ``make handoff`` fails on an arc between the clocks
+       (``flow/handoff_arcs.py``).
+     - ``make eco2-handoff`` fails on an arc between the clocks other than
+       the four ``scan_en`` arcs, and on a missing one
+       (``g115s/handoff_arcs.py``).
+   * - Hand-off views
+     - The held ``scan_en`` removes that port's arcs from the shift models,
+       which would otherwise join the two clocks.
+     - ``scan_en`` has a setup and a hold arc against each clock port in the
+       shift models, and none in the functional models.
+   * - Hand-off views
+     - The shift models keep the setup and hold arcs of the functional
+       inputs, because the model writer still times the scan flops' data
+       pins with the scan enable held.
+     - The shift models keep the setup and hold arcs of the functional
+       inputs, because with ``scan_en`` free the model writer times both the
+       data and the scan input of every scan flop.
+   * - Hand-off views
+     - For that comparison the scan enable is held at the scan flops alone,
+       because the open timer passes only the falling clock edge through a
+       clock gate whose test enable is held at 1 (and the rest of that
+       paragraph).
+     - The netlist is compared with ``scan_en`` free, as the shift
+       constraints leave it, so no pin is held and every clock gate passes
+       both edges. A flat shift-mode run of the netlist needs no change to
+       the constraints.
+   * - Hand-off views
+     - The files carry the clocks, the case analysis of their mode, ...
+     - The files carry the clocks, the case analysis of the functional mode
+       (``scan_en`` at 0), ...
+   * - Timing budgets
+     - In the shift mode both run at 10 ns, and every port has 4 ns of the
+       period against its own clock.
+     - In the shift mode both run at 10 ns, and every port has 4 ns of the
+       period against its own clock. ``scan_en`` has 4 ns against each of
+       the two clocks.
+   * - Scan
+     - Both sets of constraints fix ``scan_en`` by case analysis, so its own
+       path to the scan flops and clock gates is not timed in either mode.
+       The test program should therefore change it only while both clocks
+       are stopped.
+     - The functional constraints hold ``scan_en`` at 0. The shift
+       constraints time it with 4 ns of the 10 ns period against both
+       clocks, so its setup and hold at every SE pin and clock-gate test
+       enable are checked by the sign-off at SS and FF. The test program
+       may change it while the clocks run, as long as the change meets the
+       four arcs of the shift models (Scan enable in the shift models).
+
+Run on the base's layout in place of ECO 2's (``make eco2-handoff`` with
+``ECO2_HANDOFF_LAYOUT`` set to the base's ``8_eco``, DEF sha256
+``fec340dda4f10e83``), the shift models give the setup and hold of
+``scan_in`` and the clock to output of ``scan_out`` within 1.0 ps of the
+netlist with the SPEF at SS and FF, as in release 1.2. The comparison of the
+shift models with the functional models (0.07 ps, 45 ps and 0.24 ps in the
+Hand-off views section) was not repeated for release 1.3.

@@ -1,6 +1,53 @@
 Gilthead-VDSP tile release notes
 ================================
 
+Release 1.3
+-----------
+
+Release 1.3 brings the tape-out base of the array's tile and its first
+metal-only change, beside the unchanged releases 1.0, 1.1 and 1.2. The
+spare-cell base ``vdsp_tile_g115s`` is the G115 grade (869 ps) implemented
+again with spare-cell clusters in its base layers. ECO 2 ``vdsp_tile_eco2``
+adds SAT bit 8 (``again``) to it with spare cells and metal and via layers up
+to M4 only, so every cell, fill cell and tap keeps its place and every mask
+from V4 up is the base's. The array takes ECO 2. The implementation is
+recorded in *Spare-cell base G115S* and *ECO 2: SAT.again, metal only*.
+
+Changes from release 1.2:
+
+* 93 identical clusters of 16 LVT spare cells and a tie cell lie on a grid
+  over every standard-cell area, so that no row point is more than 25 um
+  from one; 1,488 spare cells, 1.27% of the base's instances. The spare
+  map is part of the hand-off (*Gilthead-VDSP tile integration notes*,
+  Release 1.3).
+* ``scan_en`` is timed in the shift mode against both clocks, and the shift
+  models carry its four setup and hold arcs. This closes the weak point that
+  ``scan_en`` was untimed, for the base and ECO 2.
+* The sample buffer's entry clock gates are cloned for every 32 registers
+  and clocked at the tree's leaves, with the entries held beside their pins,
+  so the ``smp_valid`` path no longer rests on one placement.
+* ECO 2: SAT bit 8 is set by a readout that clips an element whose bit is
+  already set, and is cleared by writing 1 (*Gilthead-VDSP tile interface*,
+  Saturation status). The base reads it as 0. ECO 2's bench adds the run
+  ``again`` and takes the expected SAT values of ``saturation`` from its
+  model.
+* ECO 2's masks: M1 to M4 and V1 to V3 change; V4 to V8 and M5 to M9 are the
+  base's. Both abstracts' pins equal release 1.2's, shape for shape.
+
+Weak points of release 1.3 beyond those of release 1.2:
+
+* The equivalence checker relates no registers behind a cloned clock gate, so
+  the project's proofs fold the clones first. The folding is allowed only for
+  a clone with its original's master, clock and test enable and with an
+  enable that is the original's or proved equal to it.
+* Seven variants of the base's netlist were placed; only the one released
+  routed to zero violations. The sample port path kept its margin on two
+  placements of the released scripts, but the router's convergence over the
+  inner bank columns is close.
+* Each used spare cell of ECO 2 is LVT, as the base's clusters are; the path
+  timing of a later ECO rests on choosing among them, since no cell may be
+  sized.
+
 Release 1.2
 -----------
 

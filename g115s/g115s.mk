@@ -196,7 +196,7 @@ g115s-flow-check: $(G115S_RUN)/8_eco.odb
 g115s-checks: $(G115S_RUN)/8_eco.odb
 	@status=0; \
 	($(G115S_IN) DEF=$(G115_ABS)/1_floorplan.def $(OPENROAD) flow/check_outline.tcl) || status=1; \
-	($(G115S_IN) $(OPENROAD) flow/check_floorplan.tcl) || status=1; \
+	($(G115S_IN) $(OPENROAD) $(abspath g115s/check_floorplan.tcl)) || status=1; \
 	for run in $(SKEW_RUNS); do \
 	    mode=$${run%/*}; corner=$${run#*/}; log=$(G115S_ABS)/skew.$${mode}_$$corner.log; \
 	    ($(G115S_IN) DB=$(G115S_ABS)/8_eco.odb MODE=$$mode CORNER=$$corner $(PNR) flow/skew.tcl) >$$log 2>&1 || status=1; \

@@ -1,0 +1,127 @@
+ECO 2: SAT.again, metal only
+============================
+
+ECO 2 adds SAT bit 8 (``again``) to the spare-cell base in metal and via layers up
+to M4. The function is in the interface note (*Saturation status*) and the RTL
+change in ``eco/eco2/rtl.patch``; ``eco/eco2/README.rst`` gives the equations and
+the nets that the change taps. Figures below are from eco2-1, ``make eco2-layout``
+on base-1 (commit ``a30bf2a``), and from the runs named with them.
+
+Function and bench
+------------------
+
+* The bench patch ``eco/eco2/tb.patch`` goes on top of the locked bench and ECO 1's
+  patch. It adds the run ``again`` (an element clipped twice before a clear sets
+  bit 8; a clear between the two clips leaves it low) and takes the expected SAT
+  values of ``saturation`` from the bench model with bit 8.
+  ``eco/eco2/bench_changes.rst`` lists the eight checks of ``saturation`` that
+  change, not one as the plan expected.
+* On the base's RTL the ``again`` run fails in both simulators on its first check
+  (SAT 0x104 expected, 0x004 seen), as does ``saturation`` (0x120 expected). On
+  ECO 2's RTL all 13 runs pass at 8 lanes in both simulators and at 4 lanes
+  (``make eco2-bench``).
+* Bit 8 is written on the ungated core clock with its hold in its next state. The
+  assertion ``again_gated`` checks in every run that it changes only while the
+  control gate's enable is high; ``make eco2-assertion-mutant`` makes bit 8 toggle
+  every cycle and passes only when the run fails on the assertion.
+* The patched RTL's synthesis (80,207 cells) is the reference. It is proved
+  equivalent to the patched RTL (``make eco2-equiv-synth``).
+
+Netlist change
+--------------
+
+``eco/eco2/netlist_change.tcl`` finds every net from the flops' pins, takes for
+each new cell a free spare of its master by the wire and the longest path through
+it (tapped signals weighted by their setup slack), and puts a spare BUFx4 on a tap
+that would hang a long wire on a weak driver. The hold buffer was not needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Spare
+   * - ``pair_0`` to ``pair_3`` (OAI22 of clip and SAT bits)
+     - ``spare_c084_07``, ``spare_c075_07``, ``spare_c083_07``, ``spare_c082_07``
+   * - ``low``, ``high`` (OR2)
+     - ``spare_c084_05``, ``spare_c083_05``
+   * - ``readout`` (INV), ``set_n`` (AOI22)
+     - ``spare_c074_10``, ``spare_c074_06``
+   * - ``clear`` (NOR2), ``hold_n`` (OR2), ``next`` (NAND2), D of ``again`` (AND2)
+     - ``spare_c083_02``, ``spare_c074_05``, ``spare_c074_00``, ``spare_c074_04``
+   * - ``again`` (SDFHx1, D rewired only)
+     - ``spare_c074_14``
+   * - ``read_n`` (OR2), ``read`` (NOR2), D of ``cfg_rdata[8]`` (OR2)
+     - ``spare_c082_05``, ``spare_c073_03``, ``spare_c073_05``
+   * - buffers on clip 1 and 3, SAT 2 and 3, reset
+     - ``spare_c078_12``, ``spare_c062_12``, ``spare_c082_12``, ``spare_c073_12``,
+       ``spare_c083_12``
+
+21 spares of eight clusters (062, 073, 074, 075, 078, 082, 083 and 084), seven in
+the north strip and one at the top of the centre. 45 tie pins were released, all of
+used spares; every other tie connection stays.
+
+The mapping trial (design review M1-3) ran this script on the first routed trial
+of the base, before its clusters were fixed, and found the same: 16 cells and
+five buffers from eight clusters of the north strip. The mix
+needs four OAI22 and five OR2 for one such change, so it draws on several
+clusters, which the pitch provides.
+
+Timing of the new paths on the extracted wires (eco2-1):
+
+.. code-block:: text
+
+   final: to again D                   setup at SS    245.5 ps, hold at FF     50.5 ps
+   final: to read data bit 8 D         setup at SS    212.7 ps, hold at FF     39.7 ps
+   final: again to read data bit 8     setup at SS    608.3 ps, hold at FF     39.7 ps
+
+Routing with every other net held
+---------------------------------
+
+The changed nets are routed in a scratch session from the patched DEF in which
+every other net is special wiring. New nets and nets that lost a pin are routed
+whole on M2 to M4. A tapped net is routed as a branch from its new loads to one of
+its existing pins that already has the net's via, and the splice keeps all of the
+net's own wiring. A round whose check finds a violation that the base lacks runs
+again with the anchors of those nets avoided; eco2-1 needed one round.
+
+``make eco2-compare`` reads both DEFs:
+
+.. code-block:: text
+
+   components: 252313 in the base (124260 fill, 10977 taps), 0 changed, 0 added or removed
+   nets: 52 changed, wiring on V4 and above compared for each of them and equal as text for the other 123381
+   layers changed: M1 M2 M3 M4 V1 V2 V3
+   tie pins released: 45, all of used spares; every other tie connection stays
+
+Of the 52 nets, 20 are new, 24 are tapped and keep all their wiring, and 8 lost a
+pin (the old D net of ``cfg_rdata[8]`` and the tie nets of the used clusters).
+None has wiring above M4 that changed, and no net needed a layer above M4. The
+comparison fails on a copy with one M5 wire moved (``make eco2-compare-bad``).
+The router's check of the ECO layout finds no violation and the wiring check no
+fault (``make eco2-check``).
+
+Equivalence
+-----------
+
+As on the base, the cloned sample entry gates are folded first and the three
+rebuilt enables proved equal. The spare flop that became bit 8 takes the name of
+the register it implements in the proof copy, since the checker pairs registers by
+name. The folded ECO netlist is equivalent to the patched RTL (``make
+eco2-equiv``). Without the name, the checker stayed undecided.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   (filled in from the run)
+
+What failed or is open
+----------------------
+
+* ECO 1's layout script routes a tapped net again whole; here that would have
+  changed the nets' M5 to M7 wires (design review M1-1), so ECO 2 has its own
+  routing stage.
+* A routing round on an earlier trial base added three end-of-line violations
+  between ``_045357_`` and ``net14077`` on M2; the second round, with those anchors
+  avoided, added none.

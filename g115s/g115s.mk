@@ -222,3 +222,10 @@ doc/layout_g115s.png: flow/picture.tcl flow/scale_picture.py $(G115S_RUN)/8_eco.
 	@size=$$(stat -c %s $(G115S_RUN)/layout.small.png); \
 	    if [ $$size -gt 300000 ]; then echo "picture: $$size bytes, over 300 KB"; exit 1; fi
 	cp $(G115S_RUN)/layout.small.png $@
+
+# Setup from smp_valid at SS, on the parasitics of a sign-off run of the base (SAMPLE_RUN).
+SAMPLE_RUN ?= build/signoff/$(TOP)_g115s
+g115s-sample-port: $(G115S_RUN)/8_eco.odb
+	NETLIST=$(G115S_RUN)/8_eco.v SPEF=$(SAMPLE_RUN)/parasitics/SS.spef SDC=g115s/constraints/func.sdc \
+	    $(STA) g115s/sample_port_timing.tcl >$(G115S_RUN)/sample_port.rpt 2>&1 || (tail -20 $(G115S_RUN)/sample_port.rpt; exit 1)
+	@grep -E '^(u_sample_buffer|smp_ready)' $(G115S_RUN)/sample_port.rpt | sort -k5 -n | head -4

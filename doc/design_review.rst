@@ -343,5 +343,5 @@ part of the bench patch in ``eco/eco1``.
      - ECO 2's bench patch takes the expected SAT values of the existing
        runs from the patched bench model. ``eco/eco2/bench_changes.rst``
        lists every check that changes (eight in ``saturation``, not one).
-     - ``saturation`` and ``again`` in ``make eco2-bench``; the base runs
-       the locked bench unchanged
+     - ``saturation`` with the bit 8 cases in ``make eco2-bench``; the base
+       runs the locked bench unchanged

@@ -28,9 +28,9 @@ Changes from release 1.2:
   so the ``smp_valid`` path no longer rests on one placement.
 * ECO 2: SAT bit 8 is set by a readout that clips an element whose bit is
   already set, and is cleared by writing 1 (*Gilthead-VDSP tile interface*,
-  Saturation status). The base reads it as 0. ECO 2's bench adds the run
-  ``again`` and takes the expected SAT values of ``saturation`` from its
-  model.
+  Saturation status). The base reads it as 0. ECO 2's bench adds the cases
+  of bit 8 to the ``saturation`` run and takes its expected SAT values from
+  its model.
 * ECO 2's masks: M1 to M4 and V1 to V3 change; V4 to V8 and M5 to M9 are the
   base's. Both abstracts' pins equal release 1.2's, shape for shape.
 

@@ -11,15 +11,18 @@ Function and bench
 ------------------
 
 * The bench patch ``eco/eco2/tb.patch`` goes on top of the locked bench and ECO 1's
-  patch. It adds the run ``again`` (an element clipped twice before a clear sets
-  bit 8; a clear between the two clips leaves it low) and takes the expected SAT
-  values of ``saturation`` from the bench model with bit 8.
+  patch. It adds the cases of bit 8 (an element clipped twice before a clear sets
+  it; a clear between the two clips leaves it low), which the ``saturation`` run
+  starts after its own, since the bench may have twelve runs at most. It takes the
+  expected SAT values of ``saturation`` from the bench model with bit 8. A first
+  version added a thirteenth run, which sign-off's design check refused.
   ``eco/eco2/bench_changes.rst`` lists the eight checks of ``saturation`` that
   change, not one as the plan expected.
-* On the base's RTL the ``again`` run fails in both simulators on its first check
-  (SAT 0x104 expected, 0x004 seen), as does ``saturation`` (0x120 expected). On
-  ECO 2's RTL all 13 runs pass at 8 lanes in both simulators and at 4 lanes
-  (``make eco2-bench``).
+* On the base's RTL the patched ``saturation`` run fails (SAT 0x020 read where
+  the model gives 0x120), and the bit 8 cases alone (``+test=again`` in a scratch
+  copy) fail at their first check (0x104 expected, 0x004 seen). On ECO 2's RTL all
+  12 runs pass at 8 lanes in both simulators and at 4 lanes (``make eco2-bench``;
+  Verilator 1.56 s in all).
 * Bit 8 is written on the ungated core clock with its hold in its next state. The
   assertion ``again_gated`` checks in every run that it changes only while the
   control gate's enable is high; ``make eco2-assertion-mutant`` makes bit 8 toggle

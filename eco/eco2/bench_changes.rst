@@ -5,8 +5,9 @@ ECO 2 adds bit 8 (``again``) to SAT, as the tile interface note gives it in
 its section Saturation status. The ECO's bench patch goes on top of the
 locked bench and ECO 1's bench patch. It widens the bench's SAT model to nine
 bits, takes the expected SAT values of the existing runs from that model, and
-adds the run ``+test=again``. The base layout ``vdsp_tile_g115s`` keeps the
-locked bench unchanged.
+adds the cases of bit 8 to the ``saturation`` run, after its own cases, since
+the bench may have twelve runs at most. The base layout ``vdsp_tile_g115s``
+keeps the locked bench unchanged.
 
 Bench model
 -----------
@@ -76,12 +77,14 @@ value as before, because no element clips twice between two clears in them:
 Every SAT check still compares all 32 bits. No other check of any run
 changes, and ``SAT reset value`` in the ``registers`` run still expects 0.
 
-Run ``+test=again``
--------------------
+Cases of bit 8 (``test_again``)
+-------------------------------
 
-The run has its own process in the bench, as the ``saturation`` run has.
-Every expected SAT value comes from the model, and a bench check fails where
-the model does not give bit 8 the value that a case is written for.
+The cases have their own process in the bench, as the ``saturation`` cases
+have, and the ``saturation`` run starts them when its own cases end, after a
+write of ones that clears SAT. ``+test=again`` runs them alone. Every expected
+SAT value comes from the model, and a bench check fails where the model does
+not give bit 8 the value that a case is written for.
 
 .. list-table::
    :header-rows: 1

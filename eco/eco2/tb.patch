@@ -1,19 +1,6 @@
-diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-24 22:35:11.974230085 +0000
-+++ b/design.json	2026-12-24 22:35:11.986653560 +0000
-@@ -79,7 +79,8 @@
-       "+test=resets +seed=2",
-       "+test=crossing +seed=4",
-       "+test=crossing +seed=9 +fab_phase_ns=1.913",
--      "+test=saturation +seed=6"
-+      "+test=saturation +seed=6",
-+      "+test=again"
-     ]
-   },
-   "spec": "doc/interface.rst",
 diff -ruN a/tests/tb/vdsp_tb_pkg.sv b/tests/tb/vdsp_tb_pkg.sv
---- a/tests/tb/vdsp_tb_pkg.sv	2026-12-24 22:35:11.979666864 +0000
-+++ b/tests/tb/vdsp_tb_pkg.sv	2026-12-24 22:35:11.992462306 +0000
+--- a/tests/tb/vdsp_tb_pkg.sv	2026-12-25 01:47:28.497934976 +0000
++++ b/tests/tb/vdsp_tb_pkg.sv	2026-12-25 01:47:28.550529496 +0000
 @@ -139,6 +139,17 @@
      return v > 32767 || v < -32768;
    endfunction
@@ -81,8 +68,8 @@ diff -ruN a/tests/tb/vdsp_tb_pkg.sv b/tests/tb/vdsp_tb_pkg.sv
      function logic [15:0] share(longint value, int parts, int k);
        longint part;
 diff -ruN a/tests/tb/vdsp_tile_tb.sv b/tests/tb/vdsp_tile_tb.sv
---- a/tests/tb/vdsp_tile_tb.sv	2026-12-24 22:35:11.979553111 +0000
-+++ b/tests/tb/vdsp_tile_tb.sv	2026-12-24 22:35:11.992541986 +0000
+--- a/tests/tb/vdsp_tile_tb.sv	2026-12-25 01:47:28.498367127 +0000
++++ b/tests/tb/vdsp_tile_tb.sv	2026-12-25 01:47:37.349071175 +0000
 @@ -2337,7 +2337,7 @@
  
    // TEST: SATURATION
@@ -277,7 +264,7 @@ diff -ruN a/tests/tb/vdsp_tile_tb.sv b/tests/tb/vdsp_tile_tb.sv
      end
      sat_clear("after the fabric resets");
    endtask
-@@ -2780,6 +2808,159 @@
+@@ -2780,6 +2808,158 @@
      saturation_fabric_resets();
    endtask
  
@@ -357,8 +344,7 @@ diff -ruN a/tests/tb/vdsp_tile_tb.sv b/tests/tb/vdsp_tile_tb.sv
 +    int distances[$];
 +    logic [8:0] masks[$];
 +    lane_copy = new();
-+    sat_value = '0;
-+    sat_expect(9'h000, "SAT after the first reset");
++    sat_clear("ahead of the second clips");
 +    words = '{broadcast(32'h0000_0001), broadcast(32'h0000_0002), broadcast(32'h0000_7FFF)};
 +    program_clear();
 +    prog_fill(OPERAND_ONE, words);
@@ -437,7 +423,7 @@ diff -ruN a/tests/tb/vdsp_tile_tb.sv b/tests/tb/vdsp_tile_tb.sv
    // This test runs in a process of its own. The Verilator build makes each process one
    // function, and one large function takes minutes to compile.
    bit saturation_go;
-@@ -2793,6 +2974,17 @@
+@@ -2793,6 +2973,17 @@
      saturation_done = 1'b1;
    end
  
@@ -455,14 +441,21 @@ diff -ruN a/tests/tb/vdsp_tile_tb.sv b/tests/tb/vdsp_tile_tb.sv
    // MAIN
    initial begin : main
      int seed;
-@@ -2816,6 +3008,10 @@
+@@ -2812,9 +3003,17 @@
+       "registers": test_registers();
+       "resets":    test_resets();
+       "crossing":  test_crossing();
++      // The bench has twelve runs at most, so the second clips of ECO 2 follow the
++      // saturation cases in the same run.
+       "saturation": begin
          saturation_go = 1'b1;
          wait (saturation_done);
-       end
-+      "again": begin
 +        again_go = 1'b1;
 +        wait (again_done);
 +      end
++      "again": begin
++        again_go = 1'b1;
++        wait (again_done);
+       end
        default:     fail($sformatf("unknown test %s", test_name));
      endcase
-     core_cycles(10);

@@ -180,10 +180,14 @@ g115s-early: $(G115S_RUN)/3_place.odb
 	$(SIGNOFF) run signoff/$(TOP)_g115s.toml --early $(G115S_RUN)/3_place.def -j 4 --out build/signoff/g115s_early
 
 # FLOW CHECK
-# Every stage log at the grade's period, then the flow's own check of constraints, supplies
-# and routing in both modes.
+# Every stage log at the grade's period (the floorplan and scan stages are the grade's),
+# then the flow's own check of constraints, supplies and routing in both modes.
 g115s-flow-check: $(G115S_RUN)/8_eco.odb
-	python3 g115/check_period.py --run $(G115S_RUN) --period $(G115_PERIOD) \
+	rm -rf $(G115S)/period
+	mkdir -p $(G115S)/period
+	cp $(G115_RUN)/1_floorplan.log $(G115_RUN)/2_scan.log $(G115S)/period/
+	cd $(G115S_RUN) && cp 3_place.log 4_cts.log 5_global_route.log 6_route.log 7_final.log 8_eco.log $(abspath $(G115S))/period/
+	python3 g115/check_period.py --run $(G115S)/period --period $(G115_PERIOD) \
 	    --synthesis "$$(tools/synth_period.sh $(G115_RUN)/0_synth.log)"
 	@status=0; for mode in func shift; do \
 	    log=$(G115S_ABS)/flow_check.$$mode.log; \

@@ -233,3 +233,12 @@ g115s-sample-port: $(G115S_RUN)/8_eco.odb
 	NETLIST=$(G115S_RUN)/8_eco.v SPEF=$(SAMPLE_RUN)/parasitics/SS.spef SDC=g115s/constraints/func.sdc \
 	    $(STA) g115s/sample_port_timing.tcl >$(G115S_RUN)/sample_port.rpt 2>&1 || (tail -20 $(G115S_RUN)/sample_port.rpt; exit 1)
 	@grep -E '^(u_sample_buffer|smp_ready)' $(G115S_RUN)/sample_port.rpt | sort -k5 -n | head -4
+
+# Clock to output of every res_data bit at SS, on the parasitics of a sign-off run of the
+# base (SAMPLE_RUN), with the grade's script.
+g115s-result-port: $(G115S_RUN)/8_eco.odb
+	NETLIST=$(G115S_RUN)/8_eco.v SPEF=$(SAMPLE_RUN)/parasitics/SS.spef \
+	    $(STA) g115/result_port_timing.tcl >$(G115S_RUN)/result_port.rpt 2>&1 || (tail -20 $(G115S_RUN)/result_port.rpt; exit 1)
+	@grep '^res_data' $(G115S_RUN)/result_port.rpt | sort -k4 -n -r | awk 'NR == 1 { worst = $$1; late = $$4 } \
+	    { sum += $$4; count++ } END { if (count != 256) { print "result port: " count " bits read"; exit 1 } \
+	    printf "result port: clock to output at SS, worst %.1f ps (%s), mean %.1f ps over %d bits\n", late, worst, sum / count, count }'

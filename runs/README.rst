@@ -288,5 +288,60 @@ router's violation count, and area the die.
      - 59,261
      - ``release.rst``
 
+   * - base variants, seven placements of the base's netlist
+     - ``6845317`` to ``bbcfe39``
+     - global route; four through detailed routing
+     - -33.6 to +8.7 (global route)
+     - n/a
+     - n/a
+     - 0
+     - 2,005 to 4,432 left
+     - 59,261
+     - ``g115s.rst``
+
+   * - base-1: spare-cell base, clones and region
+     - ``a30bf2a``
+     - GDS and ECO stage
+     - +8.3 global route, +12.2 routed
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 59,261
+     - ``g115s.rst``
+
+   * - base-whole3: sign-off of base-1
+     - ``a30bf2a``
+     - whole sign-off; every check passed but ``record`` (no row yet)
+     - +24.6
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 59,261
+     - ``g115s.rst``
+
+   * - eco2-1: ECO 2 on base-1
+     - ``dac028d``
+     - metal-only stage, GDS
+     - +12.1 routed
+     - 0
+     - +6.4 (FF)
+     - n/a
+     - 0
+     - 59,261
+     - ``eco2.rst``
+
+   * - eco2-whole2: sign-off of eco2-1, ``--record``
+     - ``5c29717``
+     - whole sign-off, SIGNOFF PASS, 29 passed (record N/A, first row)
+     - +24.5
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 59,261
+     - ``eco2.rst``
+
 ``signoff.csv`` holds the main figures of the last whole run of each
 configuration, written by the sign-off command with ``--record``.

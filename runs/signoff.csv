@@ -43,6 +43,28 @@ vdsp_tile_eco1,setup_slack_ns,0.025208
 vdsp_tile_eco1,synth_cells,77139
 vdsp_tile_eco1,timed_endpoints,78424
 vdsp_tile_eco1,wire_length_um,1.1366e+06
+vdsp_tile_eco2,bench_cycles,633
+vdsp_tile_eco2,bench_idle_end_ns,1302
+vdsp_tile_eco2,bench_idle_start_ns,868
+vdsp_tile_eco2,bench_lanes,8
+vdsp_tile_eco2,bench_load_end_ns,751
+vdsp_tile_eco2,bench_load_start_ns,312
+vdsp_tile_eco2,bench_mvp_cycles,8
+vdsp_tile_eco2,bench_vload_latency,4
+vdsp_tile_eco2,cell_area_um2,16983.8
+vdsp_tile_eco2,core_area_um2,57158.7
+vdsp_tile_eco2,die_area_um2,59261.1
+vdsp_tile_eco2,excepted_endpoints,40806
+vdsp_tile_eco2,exceptions,9
+vdsp_tile_eco2,hold_slack_ns,0.000862
+vdsp_tile_eco2,lane_mac_cycles_ratio,1
+vdsp_tile_eco2,max_delays_ns,10.869
+vdsp_tile_eco2,period_ns,0.869
+vdsp_tile_eco2,power_mw,153.005
+vdsp_tile_eco2,setup_slack_ns,0.024527
+vdsp_tile_eco2,synth_cells,80175
+vdsp_tile_eco2,timed_endpoints,98821
+vdsp_tile_eco2,wire_length_um,1.28549e+06
 vdsp_tile_g115,bench_cycles,633
 vdsp_tile_g115,bench_idle_end_ns,1302
 vdsp_tile_g115,bench_idle_start_ns,868

@@ -104,7 +104,7 @@ eco2-compare-bad: $(ECO2_LAYOUT)/8_eco2.odb eco/eco2/compare_layout.py eco/eco2/
 
 # EQUIVALENCE
 # The ECO netlist against the patched RTL, with scan_en held low and without scan_out.
-eco2-equiv: $(ECO2_LAYOUT)/8_eco2.odb
+eco2-equiv: $(ECO2_LAYOUT)/8_eco2.odb $(ECO2)/0_synth.v
 	mkdir -p $(ECO2_LAYOUT)/equiv
 	$(G115S_FOLD) --netlist $(ECO2_LAYOUT)/8_eco2.v --out $(ECO2_LAYOUT)/equiv/8_eco2.folded.v \
 	    --pairs $(ECO2_LAYOUT)/equiv/pairs.txt --rename "$$(python3 -c "import json; \

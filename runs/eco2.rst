@@ -115,9 +115,33 @@ eco2-equiv``). Without the name, the checker stayed undecided.
 Sign-off
 --------
 
+eco2-whole2, ``signoff run signoff/vdsp_tile_eco2.toml --record`` on eco2-1
+(commit ``5c29717``):
+
 .. code-block:: text
 
-   (filled in from the run)
+   SIGNOFF PASS vdsp_tile_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: synth_cells=80175 die_area_um2=59261 cell_area_um2=16984 power_mw=153.01 period_ns=0.869
+            setup_slack_ns=0.024527 hold_slack_ns=0.000862
+   frozen   ports, placement, base_layers, clock_tree, pins, pin_order: 0 changes; V4 to V8 and M5 to M9 held
+   ir       drop/VDD 0.956 %, drop/VSS 0.997 % (at most 3)
+   mutants  all 30 of 30, control 20 of 20
+   coverage lines 100 %, branches 98.0 %
+
+``record`` was not applicable because the run wrote the configuration's first
+rows. A first whole run (eco2-whole1) stopped in ``design``: the bench patch then
+had a thirteenth run.
+
+The worst hold is the base's path, ``scan_in[5]`` into the first flop of chain 5
+at FF, at +0.9 ps (base: +3.0 ps). The ECO adds no cell on that path; the
+2.1 ps were not traced to the new wires' parasitics or to the mean clock
+arrival that the port budget follows. The new paths
+keep at least 39.7 ps of hold at FF. ``res_data`` clock to output is 644.6 ps at
+the worst bit, as in the base. The project's checks on eco2-1 (``make
+eco2-checks``): skew 58.0 ps at SS and 32.0 ps at FF, SLVT 12.0%, scan shift
+through all 16 chains, and the idle ratio below.
+
+ECO2_CHECKS
 
 What failed or is open
 ----------------------
@@ -125,6 +149,8 @@ What failed or is open
 * ECO 1's layout script routes a tapped net again whole; here that would have
   changed the nets' M5 to M7 wires (design review M1-1), so ECO 2 has its own
   routing stage.
+* Hold at FF is +0.9 ps on ``scan_in[5]``, 2.1 ps less than the base's on the
+  same path; the margin for the flat hold check at the top is thin.
 * A routing round on an earlier trial base added three end-of-line violations
   between ``_045357_`` and ``net14077`` on M2; the second round, with those anchors
   avoided, added none.

@@ -218,11 +218,37 @@ scan_en hold at FF read +54.6 ps into the core and +72.9 ps into chain 15.
 Sign-off
 --------
 
-base-whole3, on base-1:
+base-whole3, on base-1. Every check passed; ``record`` failed only because
+``runs/signoff.csv`` had no row for the base yet, which base-whole4 (the same
+layout, with ``--record``) writes.
 
 .. code-block:: text
 
-   (filled in from the run)
+   SIGNOFF FAIL vdsp_tile_g115s (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: synth_cells=80004 die_area_um2=59261 cell_area_um2=16984 power_mw=153 period_ns=0.869
+            setup_slack_ns=0.024571 hold_slack_ns=0.003031 timed_endpoints=98819 exceptions=9
+   ir       drop/VDD 0.956 %, drop/VSS 0.997 % (at most 3)
+   mutants  all 30 of 30, control 20 of 20
+   coverage lines 100 %, branches 97.9 %
+
+BASE_WHOLE4
+
+The worst setup endpoints at SS in ``func`` are lane products (+24.6 ps on lane
+6's ``u_product.q[82]``). From ``smp_valid`` the worst is an entry gate clone's
+enable at +73.3 ps (``make g115s-sample-port``), against +32.3 ps in G115. The
+clock to output of ``res_data`` is 644.6 ps at the worst bit and 597.5 ps on
+average (``make g115s-result-port``; G115: 626.1 and 569.8 ps), since the tree's
+mean arrival rose with the spare flops. The worst hold is ``scan_in[5]`` into the
+first flop of chain 5 at FF (+3.0 ps).
+
+The project's checks on base-1 (``make g115s-checks``): starting utilization
+63.8% of the fixed core; floorplan check passed (66.7% placed, 18,632 flops in 16
+chains); core-clock skew 58.0 ps at SS and 32.0 ps at FF (limit 60; the latest
+arrivals are registers of the cloned entry gates); SLVT 14,052 of 117,076
+instances (12.0%); scan shift through all 16 chains; the spare check; idle over
+full-load cell power 6.250 over 46.796 mW, 13.4% (G115: 11.4%), because the 186
+spare flops sit on ungated leaves. The flow check passed in both modes
+(``make g115s-flow-check``), and every stage log reads 0.869 ns.
 
 What failed or is open
 ----------------------
@@ -236,3 +262,11 @@ What failed or is open
 * The base's placement is as fragile as the grade's in one respect: seven variants
   of the same netlist were tried, and only one routed to zero. The sample port
   path kept its margin on both placements of the base's scripts.
+* The release floorplan check stopped on chain 1 of the base after 799 flops,
+  where repair had put a clock inverter (CKINVDCx16) on the chain; the base's own
+  copy of the check follows it, and the shift simulation passes every chain.
+* The equivalence checker relates no registers behind a cloned clock gate; the
+  proof folds the clones first, as described above. The sign-off command's own
+  ``equiv`` and ``rtl`` checks pass on the clones as they are.
+* Skew at SS (58.0 ps) is 2 ps under its limit, and the idle ratio (13.4%) 1.6
+  points under its own.

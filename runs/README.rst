@@ -321,6 +321,17 @@ router's violation count, and area the die.
      - 59,261
      - ``g115s.rst``
 
+   * - base-whole4: sign-off of base-1, ``--record``
+     - ``0ed7a08``
+     - whole sign-off, SIGNOFF PASS, 28 passed (record N/A, first rows)
+     - +24.6
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 59,261
+     - ``g115s.rst``
+
    * - eco2-1: ECO 2 on base-1
      - ``dac028d``
      - metal-only stage, GDS

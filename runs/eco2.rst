@@ -141,7 +141,9 @@ the worst bit, as in the base. The project's checks on eco2-1 (``make
 eco2-checks``): skew 58.0 ps at SS and 32.0 ps at FF, SLVT 12.0%, scan shift
 through all 16 chains, and the idle ratio below.
 
-ECO2_CHECKS
+.. code-block:: text
+
+   idle-power: cell power 6.251 mW idle, 46.802 mW at full load, ratio 13.4% (limit 15%): PASS
 
 What failed or is open
 ----------------------

@@ -231,7 +231,12 @@ layout, with ``--record``) writes.
    mutants  all 30 of 30, control 20 of 20
    coverage lines 100 %, branches 97.9 %
 
-BASE_WHOLE4
+base-whole4 (``--record``, the same layout and commit ``0ed7a08``):
+
+.. code-block:: text
+
+   SIGNOFF PASS vdsp_tile_g115s: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup_slack_ns=0.024571 hold_slack_ns=0.003031
 
 The worst setup endpoints at SS in ``func`` are lane products (+24.6 ps on lane
 6's ``u_product.q[82]``). From ``smp_valid`` the worst is an entry gate clone's

@@ -87,3 +87,25 @@ vdsp_tile_g115,setup_slack_ns,0.032286
 vdsp_tile_g115,synth_cells,80004
 vdsp_tile_g115,timed_endpoints,79512
 vdsp_tile_g115,wire_length_um,1.22276e+06
+vdsp_tile_g115s,bench_cycles,633
+vdsp_tile_g115s,bench_idle_end_ns,1302
+vdsp_tile_g115s,bench_idle_start_ns,868
+vdsp_tile_g115s,bench_lanes,8
+vdsp_tile_g115s,bench_load_end_ns,751
+vdsp_tile_g115s,bench_load_start_ns,312
+vdsp_tile_g115s,bench_mvp_cycles,8
+vdsp_tile_g115s,bench_vload_latency,4
+vdsp_tile_g115s,cell_area_um2,16983.8
+vdsp_tile_g115s,core_area_um2,57158.7
+vdsp_tile_g115s,die_area_um2,59261.1
+vdsp_tile_g115s,excepted_endpoints,40802
+vdsp_tile_g115s,exceptions,9
+vdsp_tile_g115s,hold_slack_ns,0.003031
+vdsp_tile_g115s,lane_mac_cycles_ratio,1
+vdsp_tile_g115s,max_delays_ns,10.869
+vdsp_tile_g115s,period_ns,0.869
+vdsp_tile_g115s,power_mw,152.999
+vdsp_tile_g115s,setup_slack_ns,0.024571
+vdsp_tile_g115s,synth_cells,80004
+vdsp_tile_g115s,timed_endpoints,98819
+vdsp_tile_g115s,wire_length_um,1.28448e+06

@@ -31,7 +31,22 @@ release notes [doc/release.rst](doc/release.rst), the integration notes
 runs [runs/](runs/README.rst). Releases 1.0, 1.1 and 1.2 are unchanged; their
 last release run is release12 (`make release` on a clean clone of `d62b56e`).
 
-RELEASE13_STATUS
+What is closed: ECO 2 gave SIGNOFF PASS (eco2-whole2, 29 passed, record
+written), with its frozen check holding placement, base layers, clock tree, pins
+and V4 to V8 and M5 to M9 of the base, 0 cells added, removed, resized or moved,
+and its folded netlist proved equal to the patched RTL. The base passed every
+check of its whole run (base-whole3: 28 passed) but `record`, which had no row
+yet; base-whole4, the same layout with `--record`, gave SIGNOFF PASS (28 passed) and wrote it. Both meet every target below, the spare check passes
+(1,488 spare cells, 1.27% of the instances, worst reach 24.35 um), `scan_en`
+is timed in `shift` at SS and FF against both clocks, and the `smp_valid` path
+has +73.3 ps where G115 had +32.3 ps. `make eco2-handoff` built every view of ECO 2 under `build/handoff_eco2` with its arc and read checks passing (the shift models carry exactly the four `scan_en` arcs), and `make g115s-handoff` the base's GDS, LEF, netlist and spare map; both abstracts equal release 1.2's, 798 pins and 876 shapes. CI_STATUS
+
+What is open: `make signoff` and `make release` over all five configurations
+have not been run from a clean checkout in this release; their steps were run
+one by one in the working tree (the base's and ECO 2's stages, whole sign-off
+runs, project checks and hand-offs), and releases 1.0 to 1.2 are byte for byte
+those of release12. There is no `signoff/pending` file, since no locked check
+fails.
 
 ## Targets
 
@@ -49,7 +64,7 @@ recorded runs (full3 and whole2), G115's from g115-whole2.
 | `smp_valid` into the entry gates | margin on any placement | n/a | n/a | +32.3 ps | +73.3 ps; +34.6 ps at global route on a second placement | as the base |
 | Core-clock skew, SS and FF | 60 ps at most | 24.9, 21.2 ps | 27.9, 21.4 ps | 29.4, 22.0 ps | 58.0, 32.0 ps | 58.0, 32.0 ps |
 | SLVT share of instances | 35% at most | 12.0% | 11.9% | 15.7% | 12.0% | 12.0% |
-| Idle over full-load cell power | 15% at most | 11.1% | 11.0% | 11.4% | 13.4% | ECO2_IDLE |
+| Idle over full-load cell power | 15% at most | 11.1% | 11.0% | 11.4% | 13.4% | 13.4% |
 | Static IR drop, each rail | 3% at most | 0.93% | 0.93% | 0.98% | 1.00% | 1.00% |
 | Die, outline | 59,262 um2 at most, same outline | 59,261 um2 | the same | the same | the same | the same |
 | Starting utilization | the outline check's window | 63.3% | 63.3% | 63.8% | 63.8% | n/a |
@@ -57,7 +72,7 @@ recorded runs (full3 and whole2), G115's from g115-whole2.
 | Spare cells | 1% of instances, 25 um reach | none | none | none | 1,488 (1.27%), 24.35 um | 21 used, listed |
 | Cells added, removed, resized, moved | 0 (ECO 2) | n/a | n/a | n/a | n/a | 0, 0, 0, 0 |
 | Masks changed | M1 to M4 and V1 to V3 (ECO 2) | n/a | n/a | n/a | n/a | M1 to M4, V1 to V3 |
-| Abstract | pins equal to release 1.2's (base, ECO 2) | equal to 1.0's | equal to 1.0's | equal to 1.1's, 798 pins | ABSTRACT_BASE | ABSTRACT_ECO2 |
+| Abstract | pins equal to release 1.2's (base, ECO 2) | equal to 1.0's | equal to 1.0's | equal to 1.1's, 798 pins | equal to 1.2's, 798 pins, 876 shapes | equal to 1.2's, 798 pins, 876 shapes |
 | Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
 | Coverage, lines and branches | 90% | 100%, 97.9% | 100%, 97.9% | 100%, 97.9% | 100%, 97.9% | 100%, 98.0% |
 | Mutants caught, all and control | 85%, 70% | 93%, 90% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |

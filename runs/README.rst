@@ -354,5 +354,18 @@ router's violation count, and area the die.
      - 59,261
      - ``eco2.rst``
 
+   * - CI, clean checkout, base and ECO 2 added (ci19)
+     - ``a11b3a2``
+     - ``make ci``, 44 of 44 steps in about 33 minutes with an empty home
+       folder; two runs before it found the base's flow check missing the
+       grade's logs and ECO 2's proof missing its synthesis hints
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 59,261
+     - ``eco2.rst``
+
 ``signoff.csv`` holds the main figures of the last whole run of each
 configuration, written by the sign-off command with ``--record``.

@@ -39,7 +39,8 @@ check of its whole run (base-whole3: 28 passed) but `record`, which had no row
 yet; base-whole4, the same layout with `--record`, gave SIGNOFF PASS (28 passed) and wrote it. Both meet every target below, the spare check passes
 (1,488 spare cells, 1.27% of the instances, worst reach 24.35 um), `scan_en`
 is timed in `shift` at SS and FF against both clocks, and the `smp_valid` path
-has +73.3 ps where G115 had +32.3 ps. `make eco2-handoff` built every view of ECO 2 under `build/handoff_eco2` with its arc and read checks passing (the shift models carry exactly the four `scan_en` arcs), and `make g115s-handoff` the base's GDS, LEF, netlist and spare map; both abstracts equal release 1.2's, 798 pins and 876 shapes. CI_STATUS
+has +73.3 ps where G115 had +32.3 ps. `make eco2-handoff` built every view of ECO 2 under `build/handoff_eco2` with its arc and read checks passing (the shift models carry exactly the four `scan_en` arcs), and `make g115s-handoff` the base's GDS, LEF, netlist and spare map; both abstracts equal release 1.2's, 798 pins and 876 shapes.
+`make ci` passed 44 of 44 steps on a clean clone of `a11b3a2` (ci19).
 
 What is open: `make signoff` and `make release` over all five configurations
 have not been run from a clean checkout in this release; their steps were run
@@ -92,6 +93,9 @@ What is open or weaker than it looks:
   one routed to zero violations; the router's convergence over the inner
   bank columns is close. The sample port path kept its margin on a second
   placement of the released scripts (+34.6 ps at global route).
+* ECO 2's worst hold is +0.9 ps at FF, on `scan_in[5]` into the first flop
+  of chain 5 (the base's: +3.0 ps on the same path). The 2.1 ps were not
+  traced, and the margin left for a flat hold check at the top is thin.
 * The base's skew is 58.0 ps at SS against the 60 ps limit; the latest
   arrivals are the cloned sample entry gates' registers.
 * The idle ratio rose from 11.4% to 13.4%: the spare flops sit on ungated
@@ -161,7 +165,7 @@ checks, the assertion mutant, the metal-only stage, the routing check, the
 layout comparison with the base and its bad input, the early run and the
 proof of the ECO netlist. Coverage, mutants, gate-level runs and the rest of
 the sign-off of ECO 1, G115, the base and ECO 2, their project checks and the
-hand-offs are left to `make signoff` and `make release`. CI_TIME It ends with
+hand-offs are left to `make signoff` and `make release`. CI (44 steps) took about 33 minutes on a clean clone of `a11b3a2` with an empty home folder (ci19); the later commits change documents and records only. It ends with
 a line `N passed, N failed`.
 
 Other targets:

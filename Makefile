@@ -319,7 +319,12 @@ idle-power:
 # ECO 2 from the checked-out files, the whole sign-off run of each, then the project's own
 # checks on the five layouts. ECO 2's stage reads the base's layout, so the base comes first.
 .PHONY: signoff release signoff-layouts
-signoff-layouts: final eco1 g115 g115s
+# Five layouts, their whole sign-off runs and the hand-offs write about 35 GB, so the disk
+# is checked first.
+.PHONY: signoff-space
+signoff-space:
+	CI_MIN_FREE_GB=40 bash .ci/free_space.sh
+signoff-layouts: signoff-space final eco1 g115 g115s
 	$(MAKE) --no-print-directory eco2-layout
 signoff: signoff-layouts
 	signoff/run_all.sh

@@ -1,9 +1,9 @@
 #!/bin/bash
 # Fails unless the file system that holds build/ has at least CI_MIN_FREE_GB gigabytes free
-# (default 15; a whole CI run wrote about 8.2 GB). A layout stage that meets a full disk
-# stops deep inside the flow, so this step names the cause at the start of the run.
+# (default 25; a CI run with the base and ECO 2 writes about 14 GB). A layout stage that
+# meets a full disk stops deep inside the flow, so this step names the cause at the start.
 set -u
-min=${CI_MIN_FREE_GB:-15}
+min=${CI_MIN_FREE_GB:-25}
 mkdir -p build
 free_kb=$(df -Pk build/ | awk 'NR == 2 {print $4}')
 if ! [[ "$free_kb" =~ ^[0-9]+$ ]]; then

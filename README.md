@@ -146,7 +146,8 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It first checks that the disk under `build/` has 15 GB free and sees that
+It first checks that the disk under `build/` has 25 GB free (a run writes
+about 14 GB; `make signoff` and `make release` ask for 40 GB) and sees that
 check fail on a bound of 100,000 GB, then builds the kit views and runs three
 makes side by side. The first runs the model's unit tests and the case check,
 the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants`

@@ -367,5 +367,17 @@ router's violation count, and area the die.
      - 59,261
      - ``eco2.rst``
 
+   * - CI, clean checkout, free-space bounds for five layouts (ci20)
+     - ``70b03a8``
+     - ``make ci``, 44 of 44 steps in about 26 minutes with an empty home
+       folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 59,261
+     - ``eco2.rst``
+
 ``signoff.csv`` holds the main figures of the last whole run of each
 configuration, written by the sign-off command with ``--record``.

@@ -136,3 +136,29 @@ eco2-checks: $(ECO2_LAYOUT)/8_eco2.odb
 	python3 tests/power/idle_ratio.py --load build/signoff/eco2_power_load/report.json \
 	    --idle build/signoff/eco2_power_idle/report.json || status=1; \
 	exit $$status
+
+# PORT HOLD TRACE
+# ECO 2's worst hold path (scan_in[5] in shift at FF) against the base's: the clock arrival at
+# every register and the path in both signed-off layouts, from the folders of their whole
+# sign-off runs (signoff/run_all.sh writes both), and the worst hold path of each run's own
+# report. Only a trace: it fails when an input is missing or unparsed, and judges nothing.
+ECO2_TRACE_BASE ?= build/signoff/vdsp_tile_g115s
+ECO2_TRACE_ECO ?= build/signoff/vdsp_tile_eco2
+ECO2_TRACE_PORT ?= scan_in[5]
+ECO2_TRACE = build/eco2/port_hold_trace
+.PHONY: eco2-port-hold-trace
+eco2-port-hold-trace: THREADS = 4
+eco2-port-hold-trace: eco/eco2/port_hold_trace.tcl eco/eco2/port_hold_trace.py g115s/constraints/shift.sdc
+	rm -rf $(ECO2_TRACE)
+	mkdir -p $(ECO2_TRACE)
+	@for side in base eco; do \
+	    run=$$([ $$side = base ] && echo $(ECO2_TRACE_BASE) || echo $(ECO2_TRACE_ECO)); \
+	    RUN_DIR=$$run MODE=shift CORNER=FF SDC=g115s/constraints/shift.sdc PORT='$(ECO2_TRACE_PORT)' \
+	        OUT=$(ECO2_TRACE)/$$side.tsv PATHS=$(ECO2_TRACE)/$$side.rpt \
+	        $(PNR) eco/eco2/port_hold_trace.tcl >$(ECO2_TRACE)/$$side.log 2>&1 \
+	        || { tail -5 $(ECO2_TRACE)/$$side.log; exit 1; }; \
+	    grep '^port-hold-trace: .* mean arrival' $(ECO2_TRACE)/$$side.log | sed "s/^port-hold-trace:/port-hold-trace: $$side:/"; \
+	done
+	python3 eco/eco2/port_hold_trace.py --base $(ECO2_TRACE)/base.tsv $(ECO2_TRACE)/base.rpt \
+	    --eco $(ECO2_TRACE)/eco.tsv $(ECO2_TRACE)/eco.rpt \
+	    --signoff $(ECO2_TRACE_BASE)/timing/shift/FF/hold.rpt $(ECO2_TRACE_ECO)/timing/shift/FF/hold.rpt

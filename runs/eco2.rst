@@ -133,9 +133,34 @@ rows. A first whole run (eco2-whole1) stopped in ``design``: the bench patch the
 had a thirteenth run.
 
 The worst hold is the base's path, ``scan_in[5]`` into the first flop of chain 5
-at FF, at +0.9 ps (base: +3.0 ps). The ECO adds no cell on that path; the
-2.1 ps were not traced to the new wires' parasitics or to the mean clock
-arrival that the port budget follows. The new paths
+at FF, at +0.9 ps (base: +3.0 ps). The ECO adds no cell on that path. The
+2.1 ps are the port budget's reference, not the path: the shift mode's input
+budgets count from one register's clock pin, which the sign-off command's SDC
+helper picks near the mean arrival, and it picked
+``u_result_buffer.g_entry[2].word[140]`` (187.0 ps at FF) in the base and
+``u_lanes.g_lane[2].u_lane.g_accumulator[0].u_accumulator.q[49]`` (184.9 ps)
+in ECO 2. ``make eco2-port-hold-trace`` (eco/eco2/port_hold_trace.tcl and
+.py), run on the folders of base-whole4 and eco2-whole2, timed both layouts
+again with each run's Liberty files and FF parasitics:
+
+.. code-block:: text
+
+   port-hold-trace: 18582 register clock pins; arrivals moved by at most 0.22 ps early and 0.23 ps late
+   port-hold-trace: sign-off base: budget counts from u_result_buffer.g_entry[2].word[140]$_DFF_P_/CLK (187.00 ps in the report), trace arrival 187.02 ps in the base and 187.02 ps in ECO 2; slack 3.00 ps
+   port-hold-trace: sign-off eco: budget counts from u_lanes.g_lane[2].u_lane.g_accumulator[0].u_accumulator.q[49]$_DFF_P_/CLK (184.90 ps in the report), trace arrival 184.85 ps in the base and 184.85 ps in ECO 2; slack 0.90 ps
+   port-hold-trace: sign-off: slack moved by -2.10 ps; the register that the budget counts from moved by -2.10 ps
+   port-hold-trace: trace base: budget counts from u_result_buffer.g_entry[4].word[12]$_DFF_P_/CLK (186.01 ps in the report), trace arrival 186.01 ps in the base and 186.01 ps in ECO 2; slack 2.02 ps
+   port-hold-trace: trace eco: budget counts from u_sample_buffer.g_entry[1].word[205]$_DFF_P_/CLK (186.52 ps in the report), trace arrival 186.52 ps in the base and 186.52 ps in ECO 2; slack 2.53 ps
+
+Every register's clock arrival, the launch and capture trees and the data
+path are the base's within 0.23 ps; each of the two reference registers has
+the same arrival in both layouts. The mean arrival moved by 0.005 ps, enough
+for the helper to pick another register among those with nearly the same
+distance to it. The trace's own timer picks two further registers (186.0 and
+186.5 ps at FF) and reads this path at +2.0 ps in the base and +2.5 ps in
+ECO 2. The hold margin of an input at FF thus carries about 2 ps from the
+choice of the reference register; the figure of record is sign-off's +0.9 ps.
+The new paths
 keep at least 39.7 ps of hold at FF. ``res_data`` clock to output is 644.6 ps at
 the worst bit, as in the base. The project's checks on eco2-1 (``make
 eco2-checks``): skew 58.0 ps at SS and 32.0 ps at FF, SLVT 12.0%, scan shift
@@ -152,7 +177,9 @@ What failed or is open
   changed the nets' M5 to M7 wires (design review M1-1), so ECO 2 has its own
   routing stage.
 * Hold at FF is +0.9 ps on ``scan_in[5]``, 2.1 ps less than the base's on the
-  same path; the margin for the flat hold check at the top is thin.
+  same path. The trace above finds the path unchanged and the 2.1 ps in the
+  register that the input budget counts from; the margin for the flat hold
+  check at the top is thin all the same.
 * A routing round on an earlier trial base added three end-of-line violations
   between ``_045357_`` and ``net14077`` on M2; the second round, with those anchors
   avoided, added none.

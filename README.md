@@ -94,8 +94,12 @@ What is open or weaker than it looks:
   bank columns is close. The sample port path kept its margin on a second
   placement of the released scripts (+34.6 ps at global route).
 * ECO 2's worst hold is +0.9 ps at FF, on `scan_in[5]` into the first flop
-  of chain 5 (the base's: +3.0 ps on the same path). The 2.1 ps were not
-  traced, and the margin left for a flat hold check at the top is thin.
+  of chain 5 (the base's: +3.0 ps on the same path). The path and every
+  register's clock arrival are the base's within 0.23 ps; the 2.1 ps are the
+  register that the input budget counts from, which the sign-off command's
+  SDC helper picks anew (`make eco2-port-hold-trace`, run record *ECO 2:
+  SAT.again, metal only*). The margin left for a flat hold check at the top
+  is thin all the same.
 * The base's skew is 58.0 ps at SS against the 60 ps limit; the latest
   arrivals are the cloned sample entry gates' registers.
 * The idle ratio rose from 11.4% to 13.4%: the spare flops sit on ungated

@@ -160,6 +160,8 @@ distance to it. The trace's own timer picks two further registers (186.0 and
 186.5 ps at FF) and reads this path at +2.0 ps in the base and +2.5 ps in
 ECO 2. The hold margin of an input at FF thus carries about 2 ps from the
 choice of the reference register; the figure of record is sign-off's +0.9 ps.
+The trace judges nothing; it stops with FAIL on a missing report and on a cut
+arrival table, as seen once on each.
 The new paths
 keep at least 39.7 ps of hold at FF. ``res_data`` clock to output is 644.6 ps at
 the worst bit, as in the base. The project's checks on eco2-1 (``make

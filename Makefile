@@ -324,8 +324,10 @@ idle-power:
 .PHONY: signoff-space
 signoff-space:
 	CI_MIN_FREE_GB=40 bash .ci/free_space.sh
+# ECO 2's sign-off also reads the patched sources' design file and their synthesis.
 signoff-layouts: signoff-space final eco1 g115 g115s
 	$(MAKE) --no-print-directory eco2-layout
+	$(MAKE) --no-print-directory eco2-synth
 signoff: signoff-layouts
 	signoff/run_all.sh
 

@@ -365,7 +365,11 @@ FORCE:
 # Functional ECOs on the release 1.0 layout.
 include eco/eco1.mk
 include g115/g115.mk
+# The grade's generated tree copies this Makefile but not g115s/ (g115/g115.mk), and its
+# hand-off runs make there; the base's and ECO 2's rules are read where g115s/ is.
+ifneq ($(wildcard g115s/g115s.mk),)
 include g115s/g115s.mk
 include eco/eco2.mk
 include eco/eco2_layout.mk
 include g115s/handoff.mk
+endif

@@ -379,5 +379,32 @@ router's violation count, and area the die.
      - 59,261
      - ``eco2.rst``
 
+   * - release13a: ``make release``, clean checkout, five configurations
+     - ``8c81262``, hand-off steps at ``77f2e67``
+     - every stage; whole sign-off with ``--release`` PASS for four, ECO 2's
+       stopped on a design file that ``make signoff-layouts`` did not build;
+       project checks on five layouts PASS (ECO 2's idle ratio after the
+       fix); hand-off steps stopped at G115's, then passed after the second
+       fix
+     - +24.6 (base), +24.5 (ECO 2)
+     - 0
+     - +3.0 (base), +0.9 (ECO 2)
+     - 0
+     - 0
+     - 59,261
+     - ``release.rst``
+
+   * - release13b: ``make release``, clean checkout, five configurations
+     - ``c6c79fc``
+     - every stage; whole sign-off with ``--release``, SIGNOFF PASS for all
+       five; stopped by hand in the project checks
+     - +24.6 (base), +24.5 (ECO 2)
+     - 0
+     - +3.0 (base), +0.9 (ECO 2)
+     - 0
+     - 0
+     - 59,261
+     - ``release.rst``
+
 ``signoff.csv`` holds the main figures of the last whole run of each
 configuration, written by the sign-off command with ``--record``.

@@ -1,3 +1,134 @@
+Release 1.3 runs (release13a, release13b)
+=========================================
+
+Release 1.3 has not yet had one uninterrupted ``make release`` on a clean
+clone. Two runs on fresh clones found two faults in the Makefile, each fixed
+in its own commit; every step of ``make release`` has passed on a clean
+clone, but in two runs and one clone's continuation, listed here as they ran.
+Both clones sat beside the locked limits, with an empty home folder and 8
+threads.
+
+release13a: ``make release`` on a fresh clone of ``8c81262`` (3 h 33 min,
+exit 2). It rebuilt the five layouts; their DEF files are byte for byte those
+of the working tree's recorded runs (sha256 prefixes: release 1.0
+``b7ca2d91d52f3d26``, ECO 1 ``bc1727a986c93884``, G115 ``63903050df725bb2``,
+base ``fec340dda4f10e83``, ECO 2 ``333f66ab21ae3af8``). The whole sign-off
+with ``--release`` gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS vdsp_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vdsp_tile_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vdsp_tile_g115: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vdsp_tile_g115s: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL vdsp_tile_eco2 (not signed off): 1 passed; failed: design, bench, ... record
+           error run: design: there is no file build/eco2/design.json
+           error run: files.synth: there is no file build/eco2/0_synth.v
+
+``make signoff-layouts`` built ECO 2's layout but not its patched sources and
+their synthesis, which ECO 2's sign-off reads; the working tree had them from
+earlier targets. Fixed in ``c6c79fc`` (``signoff-layouts`` makes
+``eco2-synth``). Every project check of ``signoff/run_all.sh`` then passed on
+the five layouts except ECO 2's idle ratio, whose power runs stopped on the
+same missing design file. The base's:
+
+.. code-block:: text
+
+   floorplan check: passed on build/g115s/flow/3_place.def (utilization 66.7%, centre 62.6%, 18632 flops in 16 chains)
+   skew func SS: 18582 sinks, spread of the late arrivals 58.0 ps, of the early ones 51.6 ps, skew 58.0 ps (limit 60.0)
+   skew func FF: 18582 sinks, spread of the late arrivals 32.0 ps, of the early ones 29.3 ps, skew 32.0 ps (limit 60.0)
+   slvt: 14052 of 117076 instances are SLVT (12.0%, limit 35.0%), 135237 fill, decap and tap cells left out
+   SCAN PASS
+   spares: reach: worst 24.35 um at (274.97, 189.81), limit 25 um, 4682 rows, 115447 um of row, 490988 points every 0.486 um, 0.0 um under macros and halo left out
+   spares: count: 1488 spare cells in 93 clusters, 1.27% of 117076 netlist instances, 0.59% of 252313 components, at least 1% of the netlist asked
+   spares: PASS on build/g115s/flow/8_eco.def
+   idle-power: cell power 6.250 mW idle, 46.796 mW at full load, ratio 13.4% (limit 15%): PASS
+   period: PASS, every stage at 0.869 ns
+   flow check func on 8_eco: 0 failures
+   flow check shift on 8_eco: 0 failures
+   prove-pairs: PASS 3 pairs of enable nets equal for every register state and input
+   equiv: build/g115s/equiv/8_eco.folded.v exit 0
+   g115s-declone-bad: PASS the folding refused a clone on another entry's enable
+
+and ECO 2's (``eco2-compare``, ``eco2-compare-bad``, ``eco2-equiv``):
+
+.. code-block:: text
+
+   nets: 52 changed, wiring on V4 and above compared for each of them and equal as text for the other 123381
+   compare: PASS
+   eco2-compare-bad: PASS the comparison rejects a moved M5 wire of _000391_
+   eco2-compare-bad: PASS the comparison rejects a moved M5 wire of _000048_
+   equiv: build/eco2/layout/equiv/8_eco2.folded.v exit 0
+
+Release 1.0's, ECO 1's and G115's checks gave the figures of release12 again
+(idle ratios 11.1%, 11.0% and 11.4%; equivalence and the grade's buffer proof
+passed). Since ``run_all.sh`` failed, ``make release`` stopped before the
+hand-off views.
+
+Hand-off, in the same clone at ``77f2e67``: the steps of ``make release``
+after the sign-off runs, run as they stand in the Makefile's recipe. At
+``8c81262`` they stopped at G115's hand-off: the grade's generated tree copies
+the Makefile without ``g115s/``, and the Makefile now included the base's
+rules from there. Fixed in ``77f2e67`` (those rules are read only where
+``g115s/`` is); the steps then ran in 23 minutes, exit 0:
+
+.. code-block:: text
+
+   release 1.1 (build/handoff):
+   handoff: PASS, 16 views, 796 ports, every one a pin of the abstract, 11 timer sessions read without a warning
+   compare-pins: PASS 798 pins with 876 shapes equal in build/handoff_1.0/vdsp_tile.lef and build/handoff/vdsp_tile.lef
+   G115 (build/handoff_g115):
+   handoff: PASS, 16 views, 796 ports, every one a pin of the abstract, 11 timer sessions read without a warning
+   period: PASS, every stage at 0.869 ns
+   compare-pins: PASS 798 pins with 876 shapes equal in build/handoff/vdsp_tile.lef and build/handoff_g115/vdsp_tile.lef
+   result port: clock to output at SS, worst 626.1 ps (res_data[176]), mean 569.8 ps over 256 bits
+   ECO 2 (build/handoff_eco2):
+   handoff-arcs: PASS, scan_en arcs exactly as listed (hold_rising from clk, setup_rising from clk, hold_rising from hclk, setup_rising from hclk), every other arc within one clock and none from port to port
+   handoff: vdsp_tile.v has 117076 of the 252313 instances of the layout; 135237 fill, decap and tap cells are left out
+   handoff: PASS, 16 views, 796 ports, every one a pin of the abstract, 11 timer sessions read without a warning
+   compare-pins: PASS 798 pins with 876 shapes equal in build/handoff_g115/vdsp_tile.lef and build/handoff_eco2/vdsp_tile.lef
+   base (build/handoff_g115s):
+   spare map: 1581 cells of 93 clusters from build/g115s/flow/8_eco.def in build/handoff_g115s/work/spare_map.csv
+   gds-cells: PASS; the top-level merge must supply: fakeram_256x64
+   compare-pins: PASS 798 pins with 876 shapes equal in build/handoff_g115/vdsp_tile.lef and build/handoff_g115s/vdsp_tile.lef
+
+The spare map written from the base's layout equals the committed
+``g115s/spare_map.csv``. ``make eco2-checks`` in the same clone, now with
+ECO 2's design file, gave:
+
+.. code-block:: text
+
+   skew func SS: 18582 sinks, spread of the late arrivals 58.0 ps, of the early ones 51.6 ps, skew 58.0 ps (limit 60.0)
+   skew func FF: 18582 sinks, spread of the late arrivals 32.0 ps, of the early ones 29.3 ps, skew 32.0 ps (limit 60.0)
+   slvt: 14052 of 117076 instances are SLVT (12.0%, limit 35.0%), 135237 fill, decap and tap cells left out
+   SCAN PASS
+   scan-sim: PASS
+   idle-power: cell power 6.251 mW idle, 46.802 mW at full load, ratio 13.4% (limit 15%): PASS
+
+release13b: ``make release`` on a fresh clone of ``c6c79fc``, started while
+release13a's checks ran. Its whole sign-off runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS vdsp_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vdsp_tile_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vdsp_tile_g115: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vdsp_tile_g115s: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vdsp_tile_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+All five layouts are again the DEF files above, byte for byte, and the
+``record`` check passed on each. The base and ECO 2 gave their recorded
+figures: setup +24.6 and +24.5 ps, hold +3.0 and +0.9 ps.
+
+The project checks followed; release 1.0's scan shift and four-state checks
+had passed when the run was stopped by hand at 08:50, in release 1.0's idle
+power runs, to leave the machine to CI: at ``c6c79fc`` it would have stopped
+at G115's hand-off all the same (fixed in ``77f2e67``), and release13a's
+clone had run every check.
+
+What stays open: one uninterrupted ``make release`` on a clean clone of the
+final commit, with both fixes, which takes about 3.5 hours.
+
 Release 1.2 (release12)
 =======================
 

@@ -42,12 +42,19 @@ is timed in `shift` at SS and FF against both clocks, and the `smp_valid` path
 has +73.3 ps where G115 had +32.3 ps. `make eco2-handoff` built every view of ECO 2 under `build/handoff_eco2` with its arc and read checks passing (the shift models carry exactly the four `scan_en` arcs), and `make g115s-handoff` the base's GDS, LEF, netlist and spare map; both abstracts equal release 1.2's, 798 pins and 876 shapes.
 `make ci` passed 44 of 44 steps on a clean clone of `70b03a8` (ci20, about 26 minutes) and of `a11b3a2` (ci19).
 
-What is open: `make signoff` and `make release` over all five configurations
-have not been run from a clean checkout in this release; their steps were run
-one by one in the working tree (the base's and ECO 2's stages, whole sign-off
-runs, project checks and hand-offs), and releases 1.0 to 1.2 are byte for byte
-those of release12. There is no `signoff/pending` file, since no locked check
-fails.
+What is open: one uninterrupted `make release` on a clean clone. Two runs on
+fresh clones (release13a of `8c81262`, release13b of `c6c79fc`, recorded in
+[runs/release.rst](runs/release.rst)) rebuilt all five layouts byte for byte
+and gave SIGNOFF PASS with `--release` for all five (release13b: 29, 30, 29,
+29 and 30 passed, `record` included). They found two faults in the Makefile,
+each fixed: ECO 2's sign-off read a design file and synthesis that
+`make signoff-layouts` did not build (`c6c79fc`), and the grade's hand-off
+stopped because its generated tree lacks `g115s/` (`77f2e67`). Every project
+check passed on the five layouts in release13a's clone (ECO 2's idle ratio
+after the first fix), and the hand-off steps of `make release` passed there
+at `77f2e67`; but no single run has gone from a clean clone through all of
+`make release` with both fixes (about 3.5 hours). There is no
+`signoff/pending` file, since no locked check fails.
 
 ## Targets
 
@@ -170,7 +177,7 @@ checks, the assertion mutant, the metal-only stage, the routing check, the
 layout comparison with the base and its bad input, the early run and the
 proof of the ECO netlist. Coverage, mutants, gate-level runs and the rest of
 the sign-off of ECO 1, G115, the base and ECO 2, their project checks and the
-hand-offs are left to `make signoff` and `make release`. CI (44 steps) took about 26 minutes on a clean clone of `70b03a8` with an empty home folder (ci20); the later commits change documents only. It ends with
+hand-offs are left to `make signoff` and `make release`. CI (44 steps) took about 26 minutes on a clean clone of `70b03a8` with an empty home folder (ci20). The later commits change documents, add the trace target `eco2-port-hold-trace`, and mend two Makefile faults that only `make signoff` and `make release` reach; CI has not run on them yet. It ends with
 a line `N passed, N failed`.
 
 Other targets:
@@ -190,6 +197,7 @@ Other targets:
 | `make eco2-bench`, `make eco2-synth`, `make eco2-equiv-synth` | ECO 2's patched bench, the synthesis of the patched RTL as the reference, and its proof |
 | `make eco2-layout` | ECO 2's metal-only stage on the base's routed layout under `build/eco2/layout` |
 | `make eco2-check`, `make eco2-compare`, `make eco2-equiv`, `make eco2-checks` | the routing check, the comparison with the base (masks, cells, tapped nets), the folded proof against the patched RTL, and the project's checks on ECO 2 |
+| `make eco2-port-hold-trace` | the trace of ECO 2's worst hold path against the base's, from the folders of both whole sign-off runs |
 | `make eco2-handoff`, `make g115s-handoff` | ECO 2's hand-off views under `build/handoff_eco2`, and the base's GDS, LEF, netlist and spare map under `build/handoff_g115s`, each abstract compared with G115's |
 | `make signoff` | every stage of 1.0, ECO 1, G115, the base and ECO 2 from a clean checkout, the whole sign-off of the five configurations and the project's own checks on the five layouts |
 | `make release` | `make signoff` with the release bars, then the hand-off views of both grades and of ECO 2, the base's views, and the comparison of each abstract's pins with the release before it |

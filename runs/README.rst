@@ -406,5 +406,17 @@ router's violation count, and area the die.
      - 59,261
      - ``release.rst``
 
+   * - CI, clean checkout, after the two Makefile fixes (ci21)
+     - ``8b0016a``
+     - ``make ci``, 44 of 44 steps in about 25 minutes with an empty home
+       folder
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 59,261
+     - ``release.rst``
+
 ``signoff.csv`` holds the main figures of the last whole run of each
 configuration, written by the sign-off command with ``--record``.

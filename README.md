@@ -40,7 +40,7 @@ yet; base-whole4, the same layout with `--record`, gave SIGNOFF PASS (28 passed)
 (1,488 spare cells, 1.27% of the instances, worst reach 24.35 um), `scan_en`
 is timed in `shift` at SS and FF against both clocks, and the `smp_valid` path
 has +73.3 ps where G115 had +32.3 ps. `make eco2-handoff` built every view of ECO 2 under `build/handoff_eco2` with its arc and read checks passing (the shift models carry exactly the four `scan_en` arcs), and `make g115s-handoff` the base's GDS, LEF, netlist and spare map; both abstracts equal release 1.2's, 798 pins and 876 shapes.
-`make ci` passed 44 of 44 steps on a clean clone of `70b03a8` (ci20, about 26 minutes) and of `a11b3a2` (ci19).
+`make ci` passed 44 of 44 steps on a clean clone of `8b0016a` (ci21, about 25 minutes), as on `70b03a8` (ci20) and `a11b3a2` (ci19).
 
 What is open: one uninterrupted `make release` on a clean clone. Two runs on
 fresh clones (release13a of `8c81262`, release13b of `c6c79fc`, recorded in
@@ -177,7 +177,7 @@ checks, the assertion mutant, the metal-only stage, the routing check, the
 layout comparison with the base and its bad input, the early run and the
 proof of the ECO netlist. Coverage, mutants, gate-level runs and the rest of
 the sign-off of ECO 1, G115, the base and ECO 2, their project checks and the
-hand-offs are left to `make signoff` and `make release`. CI (44 steps) took about 26 minutes on a clean clone of `70b03a8` with an empty home folder (ci20). The later commits change documents, add the trace target `eco2-port-hold-trace`, and mend two Makefile faults that only `make signoff` and `make release` reach; CI has not run on them yet. It ends with
+hand-offs are left to `make signoff` and `make release`. CI (44 steps) took about 25 minutes on a clean clone of `8b0016a` with an empty home folder (ci21: 44 passed, 0 failed); the later commits change documents only. It ends with
 a line `N passed, N failed`.
 
 Other targets:

@@ -136,7 +136,7 @@ The worst hold is the base's path, ``scan_in[5]`` into the first flop of chain 5
 at FF, at +0.9 ps (base: +3.0 ps). The ECO adds no cell on that path. The
 2.1 ps are the port budget's reference, not the path: the shift mode's input
 budgets count from one register's clock pin, which the sign-off command's SDC
-helper picks near the mean arrival, and it picked
+procedure at_mean_arrival picks near the mean arrival, and it picked
 ``u_result_buffer.g_entry[2].word[140]`` (187.0 ps at FF) in the base and
 ``u_lanes.g_lane[2].u_lane.g_accumulator[0].u_accumulator.q[49]`` (184.9 ps)
 in ECO 2. ``make eco2-port-hold-trace`` (eco/eco2/port_hold_trace.tcl and
@@ -155,7 +155,7 @@ again with each run's Liberty files and FF parasitics:
 Every register's clock arrival, the launch and capture trees and the data
 path are the base's within 0.23 ps; each of the two reference registers has
 the same arrival in both layouts. The mean arrival moved by 0.005 ps, enough
-for the helper to pick another register among those with nearly the same
+for that procedure to pick another register among those with nearly the same
 distance to it. The trace's own timer picks two further registers (186.0 and
 186.5 ps at FF) and reads this path at +2.0 ps in the base and +2.5 ps in
 ECO 2. The hold margin of an input at FF thus carries about 2 ps from the

@@ -104,7 +104,7 @@ What is open or weaker than it looks:
   of chain 5 (the base's: +3.0 ps on the same path). The path and every
   register's clock arrival are the base's within 0.23 ps; the 2.1 ps are the
   register that the input budget counts from, which the sign-off command's
-  SDC helper picks anew (`make eco2-port-hold-trace`, run record *ECO 2:
+  procedure at_mean_arrival picks anew (`make eco2-port-hold-trace`, run record *ECO 2:
   SAT.again, metal only*). The margin left for a flat hold check at the top
   is thin all the same.
 * The base's skew is 58.0 ps at SS against the 60 ps limit; the latest

@@ -418,5 +418,18 @@ router's violation count, and area the die.
      - 59,261
      - ``release.rst``
 
+   * - release13c: ``make release``, clean checkout, five configurations
+     - ``96b586f``
+     - every stage; whole sign-off with ``--release``, SIGNOFF PASS for
+       release 1.0, ECO 1, G115 and the base; ended by a machine restart
+       during ECO 2's sign-off
+     - +24.6 (base)
+     - 0
+     - +3.0 (base)
+     - 0
+     - 0
+     - 59,261
+     - ``release.rst``
+
 ``signoff.csv`` holds the main figures of the last whole run of each
 configuration, written by the sign-off command with ``--record``.

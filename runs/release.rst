@@ -1,12 +1,12 @@
-Release 1.3 runs (release13a, release13b)
-=========================================
+Release 1.3 runs (release13a, release13b, release13c)
+=====================================================
 
 Release 1.3 has not yet had one uninterrupted ``make release`` on a clean
 clone. Two runs on fresh clones found two faults in the Makefile, each fixed
-in its own commit; every step of ``make release`` has passed on a clean
-clone, but in two runs and one clone's continuation, listed here as they ran.
-Both clones sat beside the locked limits, with an empty home folder and 8
-threads.
+in its own commit, and a third was cut short by a machine restart; every
+step of ``make release`` has passed on a clean clone, but in separate runs
+and one clone's continuation, listed here as they ran. Every clone sat
+beside the locked limits, with an empty home folder and 8 threads.
 
 release13a: ``make release`` on a fresh clone of ``8c81262`` (3 h 33 min,
 exit 2). It rebuilt the five layouts; their DEF files are byte for byte those
@@ -126,8 +126,17 @@ power runs, to leave the machine to CI: at ``c6c79fc`` it would have stopped
 at G115's hand-off all the same (fixed in ``77f2e67``), and release13a's
 clone had run every check.
 
+release13c: ``make release`` on a fresh clone of ``96b586f``. It rebuilt the
+five layouts byte for byte (the DEF prefixes above), and its whole sign-off
+with ``--release`` gave SIGNOFF PASS for release 1.0 (29 passed), ECO 1 (30),
+G115 (29) and the base (29). The machine was restarted during ECO 2's
+sign-off, which ended the run; its log went with the machine's cache, so
+only these four lines are recorded.
+
 What stays open: one uninterrupted ``make release`` on a clean clone of the
-final commit, with both fixes, which takes about 3.5 hours.
+final commit, with both fixes. release13c had taken 2 h 35 min from the
+clone to ECO 2's sign-off; the project checks and the hand-off views come
+after it.
 
 Release 1.2 (release12)
 =======================

@@ -44,7 +44,8 @@ has +73.3 ps where G115 had +32.3 ps. `make eco2-handoff` built every view of EC
 
 What is open: one uninterrupted `make release` on a clean clone. Two runs on
 fresh clones (release13a of `8c81262`, release13b of `c6c79fc`, recorded in
-[runs/release.rst](runs/release.rst)) rebuilt all five layouts byte for byte
+[runs/release.rst](runs/release.rst) with release13c of `96b586f`, which a
+machine restart ended after four SIGNOFF PASS) rebuilt all five layouts byte for byte
 and gave SIGNOFF PASS with `--release` for all five (release13b: 29, 30, 29,
 29 and 30 passed, `record` included). They found two faults in the Makefile,
 each fixed: ECO 2's sign-off read a design file and synthesis that
@@ -53,7 +54,7 @@ stopped because its generated tree lacks `g115s/` (`77f2e67`). Every project
 check passed on the five layouts in release13a's clone (ECO 2's idle ratio
 after the first fix), and the hand-off steps of `make release` passed there
 at `77f2e67`; but no single run has gone from a clean clone through all of
-`make release` with both fixes (about 3.5 hours). There is no
+`make release` with both fixes. There is no
 `signoff/pending` file, since no locked check fails.
 
 ## Targets

@@ -307,12 +307,11 @@ doc-pins:
 
 # IDLE POWER
 # Standard-cell power in the idle window over that in the full-load window, each from
-# the sign-off power check on the final layout.
+# the sign-off power check on the final layout; the two windows run side by side
+# (signoff/power_windows.sh).
 .PHONY: idle-power
 idle-power:
-	$(SIGNOFF) run signoff/$(TOP).toml --only power -D window=load -j 4 --out build/signoff/power_load
-	$(SIGNOFF) run signoff/$(TOP).toml --only power -D window=idle -j 4 --out build/signoff/power_idle
-	python3 tests/power/idle_ratio.py --load build/signoff/power_load/report.json --idle build/signoff/power_idle/report.json
+	SIGNOFF=$(SIGNOFF) signoff/power_windows.sh $(TOP) ""
 
 # SIGN-OFF
 # Every stage of release 1.0, of ECO 1, of the speed grade G115, of the spare-cell base and of

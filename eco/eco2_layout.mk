@@ -131,10 +131,7 @@ eco2-checks: $(ECO2_LAYOUT)/8_eco2.odb
 	($(G115S_IN) NETLIST=$(abspath $(ECO2_LAYOUT))/8_eco2.v tclsh flow/slvt_share.tcl) || status=1; \
 	python3 tests/scan/run_scan.py --netlist $(ECO2_LAYOUT)/8_eco2.v --record $(G115S_RUN)/3_place.log \
 	    --work $(ECO2)/scan || status=1; \
-	$(SIGNOFF) run signoff/$(TOP)_eco2.toml --only power -D window=load -j 4 --out build/signoff/eco2_power_load || status=1; \
-	$(SIGNOFF) run signoff/$(TOP)_eco2.toml --only power -D window=idle -j 4 --out build/signoff/eco2_power_idle || status=1; \
-	python3 tests/power/idle_ratio.py --load build/signoff/eco2_power_load/report.json \
-	    --idle build/signoff/eco2_power_idle/report.json || status=1; \
+	SIGNOFF=$(SIGNOFF) signoff/power_windows.sh $(TOP)_eco2 eco2_ || status=1; \
 	exit $$status
 
 # PORT HOLD TRACE

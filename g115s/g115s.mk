@@ -210,10 +210,7 @@ g115s-checks: $(G115S_RUN)/8_eco.odb
 	python3 tests/scan/run_scan.py --netlist $(G115S_RUN)/8_eco.v --record $(G115S_RUN)/3_place.log \
 	    --work $(G115S)/scan || status=1; \
 	$(G115S_SPARE_CHECK) --def $(G115S_SPARE_DEF) || status=1; \
-	$(SIGNOFF) run signoff/$(TOP)_g115s.toml --only power -D window=load -j 4 --out build/signoff/g115s_power_load || status=1; \
-	$(SIGNOFF) run signoff/$(TOP)_g115s.toml --only power -D window=idle -j 4 --out build/signoff/g115s_power_idle || status=1; \
-	python3 tests/power/idle_ratio.py --load build/signoff/g115s_power_load/report.json \
-	    --idle build/signoff/g115s_power_idle/report.json || status=1; \
+	SIGNOFF=$(SIGNOFF) signoff/power_windows.sh $(TOP)_g115s g115s_ || status=1; \
 	exit $$status
 
 # Small copy of the base's picture for the README, drawn as the grade's is.

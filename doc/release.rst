@@ -12,7 +12,7 @@ adds SAT bit 8 (``again``) to it with spare cells and metal and via layers up
 to M4 only, so every cell, fill cell and tap keeps its place and every mask
 from V4 up is the base's. The array takes ECO 2. The implementation is
 recorded in *Spare-cell base G115S* and *ECO 2: SAT.again, metal only*, and
-the release runs in *Release 1.3 runs (release13a, release13b, release13c)*:
+the release runs in *Release 1.3 runs (release13a to release13d)*:
 ``make release`` runs on clean clones signed off all five configurations
 and passed every project check and hand-off step between them, but one
 uninterrupted ``make release`` with the two Makefile fixes that they led to

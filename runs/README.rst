@@ -431,5 +431,19 @@ router's violation count, and area the die.
      - 59,261
      - ``release.rst``
 
+   * - release13d: ``make release``, clean checkout, five configurations
+     - ``96b586f``
+     - every stage; whole sign-off with ``--release``, SIGNOFF PASS for all
+       five; project checks one after the other, passed on all five; stopped
+       in the hand-off steps, unfinished, at the time set for landing the
+       work
+     - +24.6 (base), +24.5 (ECO 2)
+     - 0
+     - +3.0 (base), +0.9 (ECO 2)
+     - 0
+     - 0
+     - 59,261
+     - ``release.rst``
+
 ``signoff.csv`` holds the main figures of the last whole run of each
 configuration, written by the sign-off command with ``--record``.

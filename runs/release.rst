@@ -1,9 +1,10 @@
-Release 1.3 runs (release13a, release13b, release13c)
-=====================================================
+Release 1.3 runs (release13a to release13d)
+===========================================
 
 Release 1.3 has not yet had one uninterrupted ``make release`` on a clean
 clone. Two runs on fresh clones found two faults in the Makefile, each fixed
-in its own commit, and a third was cut short by a machine restart; every
+in its own commit, a third was cut short by a machine restart, and a fourth
+was stopped, unfinished, at the time set for landing the work; every
 step of ``make release`` has passed on a clean clone, but in separate runs
 and one clone's continuation, listed here as they ran. Every clone sat
 beside the locked limits, with an empty home folder and 8 threads.
@@ -133,10 +134,47 @@ G115 (29) and the base (29). The machine was restarted during ECO 2's
 sign-off, which ended the run; its log went with the machine's cache, so
 only these four lines are recorded.
 
+release13d: ``make release`` on a fresh clone of ``96b586f``, started at
+12:54. It rebuilt the five layouts in about 16 minutes, again byte for byte
+(the DEF prefixes above), and its whole sign-off runs with ``--release``,
+one at a time from about 13:10 to 15:47, gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS vdsp_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vdsp_tile_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vdsp_tile_g115: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vdsp_tile_g115s: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vdsp_tile_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the recorded slack of every layout (setup and hold, ps: release 1.0
++25.9 and +5.1, ECO 1 +25.2 and +5.5, G115 +32.3 and +5.6, base +24.6 and
++3.0, ECO 2 +24.5 and +0.9). The project checks of ``signoff/run_all.sh``
+followed, one after the other as the script then ran them, and gave the
+figures of release12 and of release13a again: idle ratios 11.1% (release
+1.0), 11.0% (ECO 1), 11.4% (G115) and 13.4% (base), skew 58.0 ps at SS and
+32.0 ps at FF on the base, 1,488 spare cells with a worst reach of
+24.35 um, the grade's buffer proof, and every equivalence proof, scan,
+four-state, period and flow check of release 1.0, ECO 1, G115 and the base.
+ECO 2's checks passed too (skew 58.0 ps at SS and 32.0 ps at FF, SLVT
+12.0%, scan shift, idle ratio 13.4%, the comparison above M4 with its two
+bad inputs rejected, and the equivalence proof), after about 2 h 35 min of
+project checks one after the other. The hand-off steps followed; they had
+passed for release 1.1 and were running for the later releases when the run
+was stopped, unfinished, at the time set for landing the work.
+
+About 12 minutes of each layout's project checks went to its two power
+windows, run one after the other at 4 threads while most cores stood idle. Since ``00057d3`` the script runs the project checks in
+three lanes side by side (release 1.0 and ECO 1; G115 and the base; ECO 2),
+each target writing only in its own layout's folders, and the stand-alone
+idle checks of release 1.0, the base and ECO 2 run their two windows side
+by side. On release 1.0's final layout the two windows run side by side (in
+release13d's clone, beside its own checks) wrote reports equal to the serial
+ones but for their run times (cell power 4.711 mW idle, 42.622 mW at full
+load, ratio 11.1%). No ``make release`` has yet run with the lanes.
+
 What stays open: one uninterrupted ``make release`` on a clean clone of the
-final commit, with both fixes. release13c had taken 2 h 35 min from the
-clone to ECO 2's sign-off; the project checks and the hand-off views come
-after it.
+final commit, with the two Makefile fixes and the lanes.
 
 Release 1.2 (release12)
 =======================

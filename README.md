@@ -42,20 +42,22 @@ is timed in `shift` at SS and FF against both clocks, and the `smp_valid` path
 has +73.3 ps where G115 had +32.3 ps. `make eco2-handoff` built every view of ECO 2 under `build/handoff_eco2` with its arc and read checks passing (the shift models carry exactly the four `scan_en` arcs), and `make g115s-handoff` the base's GDS, LEF, netlist and spare map; both abstracts equal release 1.2's, 798 pins and 876 shapes.
 `make ci` passed 44 of 44 steps on a clean clone of `8b0016a` (ci21, about 25 minutes), as on `70b03a8` (ci20) and `a11b3a2` (ci19).
 
-What is open: one uninterrupted `make release` on a clean clone. Two runs on
-fresh clones (release13a of `8c81262`, release13b of `c6c79fc`, recorded in
-[runs/release.rst](runs/release.rst) with release13c of `96b586f`, which a
-machine restart ended after four SIGNOFF PASS) rebuilt all five layouts byte for byte
-and gave SIGNOFF PASS with `--release` for all five (release13b: 29, 30, 29,
-29 and 30 passed, `record` included). They found two faults in the Makefile,
-each fixed: ECO 2's sign-off read a design file and synthesis that
+What is open: one uninterrupted `make release` on a clean clone. Four runs on
+fresh clones, recorded in [runs/release.rst](runs/release.rst), rebuilt all
+five layouts byte for byte; release13b (`c6c79fc`) and release13d (`96b586f`)
+gave SIGNOFF PASS with `--release` for all five (29, 30, 29, 29 and 30
+passed, `record` included). They found two faults in the Makefile, each
+fixed: ECO 2's sign-off read a design file and synthesis that
 `make signoff-layouts` did not build (`c6c79fc`), and the grade's hand-off
 stopped because its generated tree lacks `g115s/` (`77f2e67`). Every project
-check passed on the five layouts in release13a's clone (ECO 2's idle ratio
-after the first fix), and the hand-off steps of `make release` passed there
-at `77f2e67`; but no single run has gone from a clean clone through all of
-`make release` with both fixes. There is no
-`signoff/pending` file, since no locked check fails.
+check passed on the five layouts in release13a's clone and in release13d's, and the hand-off steps of `make release` passed in
+release13a's clone at `77f2e67`; but no single run has gone from a clean
+clone through all of `make release` with both fixes. release13c ended in a
+machine restart during ECO 2's sign-off, and release13d was stopped in the
+hand-off steps, unfinished, at the time set for landing the work: run one
+after the other, the project checks had taken about 2 h 35 min. They now run in three lanes side by side (`00057d3`), which no
+`make release` has yet run. There is no `signoff/pending` file, since no
+locked check fails.
 
 ## Targets
 

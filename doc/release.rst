@@ -12,11 +12,11 @@ adds SAT bit 8 (``again``) to it with spare cells and metal and via layers up
 to M4 only, so every cell, fill cell and tap keeps its place and every mask
 from V4 up is the base's. The array takes ECO 2. The implementation is
 recorded in *Spare-cell base G115S* and *ECO 2: SAT.again, metal only*, and
-the release runs in *Release 1.3 runs (release13a to release13d)*:
-``make release`` runs on clean clones signed off all five configurations
-and passed every project check and hand-off step between them, but one
-uninterrupted ``make release`` with the two Makefile fixes that they led to
-has not yet run to its end.
+the release runs in *Release 1.3 runs (release13a to release13e)*.
+The release run, release13e, is one uninterrupted ``make release`` on a
+clean clone of ``2f660bb``: it rebuilt the five layouts byte for byte, signed
+off all five configurations with ``--release``, and passed every project
+check and hand-off step, with exit 0.
 
 Changes from release 1.2:
 

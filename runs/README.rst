@@ -445,5 +445,19 @@ router's violation count, and area the die.
      - 59,261
      - ``release.rst``
 
+   * - release13e: ``make release``, clean checkout, five configurations
+       (the release run of release 1.3)
+     - ``2f660bb``
+     - every stage, exit 0 in 3 h 58 min; whole sign-off with ``--release``,
+       SIGNOFF PASS for all five; project checks in three lanes, passed on
+       all five in 47 minutes; every hand-off step passed
+     - +24.6 (base), +24.5 (ECO 2)
+     - 0
+     - +3.0 (base), +0.9 (ECO 2)
+     - 0
+     - 0
+     - 59,261
+     - ``release.rst``
+
 ``signoff.csv`` holds the main figures of the last whole run of each
 configuration, written by the sign-off command with ``--record``.

@@ -1,12 +1,13 @@
-Release 1.3 runs (release13a to release13d)
+Release 1.3 runs (release13a to release13e)
 ===========================================
 
-Release 1.3 has not yet had one uninterrupted ``make release`` on a clean
-clone. Two runs on fresh clones found two faults in the Makefile, each fixed
-in its own commit, a third was cut short by a machine restart, and a fourth
-was stopped, unfinished, at the time set for landing the work; every
-step of ``make release`` has passed on a clean clone, but in separate runs
-and one clone's continuation, listed here as they ran. Every clone sat
+release13e is the release run of release 1.3: one uninterrupted
+``make release`` on a clean clone of ``2f660bb``, which ended with exit 0
+(its entry is the last below). Four earlier runs on fresh clones found two
+faults in the Makefile, each fixed in its own commit; a third was cut short
+by a machine restart, and a fourth was stopped, unfinished, at the time set
+for landing the work, after which the project checks were put in three
+lanes side by side. They are listed here as they ran. Every clone sat
 beside the locked limits, with an empty home folder and 8 threads.
 
 release13a: ``make release`` on a fresh clone of ``8c81262`` (3 h 33 min,
@@ -173,8 +174,83 @@ release13d's clone, beside its own checks) wrote reports equal to the serial
 ones but for their run times (cell power 4.711 mW idle, 42.622 mW at full
 load, ratio 11.1%). No ``make release`` has yet run with the lanes.
 
-What stays open: one uninterrupted ``make release`` on a clean clone of the
-final commit, with the two Makefile fixes and the lanes.
+release13e: ``make release`` on a fresh clone of ``2f660bb`` (the two
+Makefile fixes and the lanes), started at 19:14 with an empty home folder
+and 8 threads; it ended with exit 0 after 3 h 58 min (wall clock; peak
+resident memory 18.6 GB). It rebuilt the five layouts in about 18 minutes,
+byte for byte those of the earlier runs (DEF sha256 prefixes: release 1.0
+``b7ca2d91d52f3d26``, ECO 1 ``bc1727a986c93884``, G115
+``63903050df725bb2``, base ``fec340dda4f10e83``, ECO 2
+``333f66ab21ae3af8``). The whole sign-off runs with ``--release``, one at a
+time from 19:33 to 22:00, gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS vdsp_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vdsp_tile_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS vdsp_tile_g115: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vdsp_tile_g115s: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vdsp_tile_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the recorded slack of every layout (worst setup and hold endpoints of
+each run's path report, ps: release 1.0 +25.9 and +5.1, ECO 1 +25.2 and
++5.5, G115 +32.3 and +5.6, base +24.6 and +3.0, ECO 2 +24.5 and +0.9). The
+project checks then ran in their three lanes from 22:00: ECO 2's lane ended
+at 22:23, release 1.0's and ECO 1's at 22:41, G115's and the base's at
+22:47, so 47 minutes in all where release13d's serial checks took about
+2 h 35 min. Every figure is the recorded one:
+
+.. code-block:: text
+
+   idle-power: cell power 4.711 mW idle, 42.622 mW at full load, ratio 11.1% (limit 15%): PASS    (release 1.0)
+   idle-power: cell power 4.718 mW idle, 42.740 mW at full load, ratio 11.0% (limit 15%): PASS    (ECO 1)
+   idle-power: cell power 5.475 mW idle, 48.137 mW at full load, ratio 11.4% (limit 15%): PASS    (G115)
+   idle-power: cell power 6.250 mW idle, 46.796 mW at full load, ratio 13.4% (limit 15%): PASS    (base)
+   idle-power: cell power 6.251 mW idle, 46.802 mW at full load, ratio 13.4% (limit 15%): PASS    (ECO 2)
+   skew func SS: 18582 sinks, ... skew 58.0 ps (limit 60.0)    (base and ECO 2)
+   skew func FF: 18582 sinks, ... skew 32.0 ps (limit 60.0)    (base and ECO 2)
+   slvt: 14052 of 117076 instances are SLVT (12.0%, limit 35.0%), 135237 fill, decap and tap cells left out
+   spares: count: 1488 spare cells in 93 clusters, 1.27% of 117076 netlist instances, ...
+   spares: PASS on build/g115s/flow/8_eco.def
+   spare check: fails on both bad layouts
+   buffer proof: PASS (grade equivalent, mutant rejected)
+   compare: PASS
+   eco2-compare-bad: PASS the comparison rejects a moved M5 wire of _000391_
+   eco2-compare-bad: PASS the comparison rejects a moved M5 wire of _000048_
+   equiv: build/eco1/8_eco1.v exit 0
+   equiv: build/g115/flow/8_eco.v exit 0
+   equiv: build/g115s/equiv/8_eco.folded.v exit 0
+   equiv: build/eco2/layout/equiv/8_eco2.folded.v exit 0
+
+SCAN PASS, xcheck PASS, the period checks and the flow checks passed on
+every layout that has them. The hand-off steps followed from 22:47 to 23:18
+and passed:
+
+.. code-block:: text
+
+   release 1.1 (build/handoff):
+   handoff: PASS, 16 views, 796 ports, every one a pin of the abstract, 11 timer sessions read without a warning
+   compare-pins: PASS 798 pins with 876 shapes equal in build/handoff_1.0/vdsp_tile.lef and build/handoff/vdsp_tile.lef
+   G115 (build/handoff_g115):
+   handoff: PASS, 16 views, 796 ports, every one a pin of the abstract, 11 timer sessions read without a warning
+   compare-pins: PASS 798 pins with 876 shapes equal in build/handoff/vdsp_tile.lef and build/handoff_g115/vdsp_tile.lef
+   result port: 528 registers and 734 gates in 16 regions of the east strip
+   ECO 2 (build/handoff_eco2):
+   handoff-arcs: PASS, scan_en arcs exactly as listed (hold_rising from clk, setup_rising from clk, hold_rising from hclk, setup_rising from hclk), every other arc within one clock and none from port to port
+   handoff: PASS, 16 views, 796 ports, every one a pin of the abstract, 11 timer sessions read without a warning
+   gds-cells: PASS; the top-level merge must supply: fakeram_256x64
+   pin-access: PASS
+   compare-pins: PASS 798 pins with 876 shapes equal in build/handoff_g115/vdsp_tile.lef and build/handoff_eco2/vdsp_tile.lef
+   base (build/handoff_g115s):
+   spare map: 1581 cells of 93 clusters from build/g115s/flow/8_eco.def in build/handoff_g115s/work/spare_map.csv
+   gds-cells: PASS; the top-level merge must supply: fakeram_256x64
+   pin-access: PASS
+   compare-pins: PASS 798 pins with 876 shapes equal in build/handoff_g115/vdsp_tile.lef and build/handoff_g115s/vdsp_tile.lef
+
+The spare map generated from the base's database equals the committed
+``g115s/spare_map.csv`` (1,581 cells: 1,488 spare cells and 93 tie cells).
+
+What stays open of release 1.3: nothing.
 
 Release 1.2 (release12)
 =======================

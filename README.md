@@ -28,8 +28,10 @@ the project's checks named with them. The records are
 [runs/g115s.rst](runs/g115s.rst) and [runs/eco2.rst](runs/eco2.rst), the
 release notes [doc/release.rst](doc/release.rst), the integration notes
 [doc/integration.rst](doc/integration.rst) (section Release 1.3), and the
-runs [runs/](runs/README.rst). Releases 1.0, 1.1 and 1.2 are unchanged; their
-last release run is release12 (`make release` on a clean clone of `d62b56e`).
+runs [runs/](runs/README.rst). Releases 1.0, 1.1 and 1.2 are unchanged: release12
+(`make release` on a clean clone of `d62b56e`) released them, and release13e
+rebuilt their layouts identical to release12's and signed them off with the
+same figures.
 
 What is closed: ECO 2 gave SIGNOFF PASS (eco2-whole2, 29 passed, record
 written), with its frozen check holding placement, base layers, clock tree, pins
@@ -40,24 +42,20 @@ yet; base-whole4, the same layout with `--record`, gave SIGNOFF PASS (28 passed)
 (1,488 spare cells, 1.27% of the instances, worst reach 24.35 um), `scan_en`
 is timed in `shift` at SS and FF against both clocks, and the `smp_valid` path
 has +73.3 ps where G115 had +32.3 ps. `make eco2-handoff` built every view of ECO 2 under `build/handoff_eco2` with its arc and read checks passing (the shift models carry exactly the four `scan_en` arcs), and `make g115s-handoff` the base's GDS, LEF, netlist and spare map; both abstracts equal release 1.2's, 798 pins and 876 shapes.
-`make ci` passed 44 of 44 steps on a clean clone of `8b0016a` (ci21, about 25 minutes), as on `70b03a8` (ci20) and `a11b3a2` (ci19).
+`make ci` passed 44 of 44 steps on a clean clone of `8b0016a` (ci21, about 25 minutes), as on `70b03a8` (ci20) and `a11b3a2` (ci19); the CI of the landing of `2f660bb` passed in about 28 minutes.
 
-What is open: one uninterrupted `make release` on a clean clone. Four runs on
-fresh clones, recorded in [runs/release.rst](runs/release.rst), rebuilt all
-five layouts byte for byte; release13b (`c6c79fc`) and release13d (`96b586f`)
-gave SIGNOFF PASS with `--release` for all five (29, 30, 29, 29 and 30
-passed, `record` included). They found two faults in the Makefile, each
-fixed: ECO 2's sign-off read a design file and synthesis that
-`make signoff-layouts` did not build (`c6c79fc`), and the grade's hand-off
-stopped because its generated tree lacks `g115s/` (`77f2e67`). Every project
-check passed on the five layouts in release13a's clone and in release13d's, and the hand-off steps of `make release` passed in
-release13a's clone at `77f2e67`; but no single run has gone from a clean
-clone through all of `make release` with both fixes. release13c ended in a
-machine restart during ECO 2's sign-off, and release13d was stopped in the
-hand-off steps, unfinished, at the time set for landing the work: run one
-after the other, the project checks had taken about 2 h 35 min. They now run in three lanes side by side (`00057d3`), which no
-`make release` has yet run. There is no `signoff/pending` file, since no
-locked check fails.
+The release run of release 1.3 is release13e: one uninterrupted `make release`
+on a clean clone of `2f660bb` with an empty home folder and 8 threads, exit 0
+in 3 h 58 min. It rebuilt all five layouts byte for byte, gave SIGNOFF PASS
+with `--release` for all five (29, 30, 29, 29 and 30 passed, `record`
+included), passed every project check on the five layouts in three lanes
+side by side (47 minutes) with the figures below, and passed every hand-off
+step of releases 1.1, 1.2 and 1.3. The four runs before it, recorded in
+[runs/release.rst](runs/release.rst), found two faults in the Makefile, each
+fixed (`c6c79fc`, `77f2e67`), and led to the lanes (`00057d3`).
+
+What is open: nothing of release 1.3. There is no `signoff/pending` file,
+since no locked check fails; the weaker points are listed below the targets.
 
 ## Targets
 

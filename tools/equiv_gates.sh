@@ -104,6 +104,18 @@ if [ -n "$constant_list" ]; then
     echo "constants: {$constant_list}" >>"$work/job.yaml"
 fi
 
+# RESETS
+# Registers are matched by their behaviour after the named resets, which both designs run for
+# the given number of cycles.
+reset_list=""
+for pair in ${RESETS:-}; do
+    reset_list="$reset_list${reset_list:+, }${pair%%=*}: ${pair#*=}"
+done
+if [ -n "$reset_list" ]; then
+    echo "reset: {$reset_list}" >>"$work/job.yaml"
+    echo "reset_cycles: ${RESET_CYCLES:?RESET_CYCLES is required with RESETS}" >>"$work/job.yaml"
+fi
+
 # CHECK
 # Only exit 0 is a pass; 2 (no answer) can hide a real difference.
 cd "$work"

@@ -372,3 +372,9 @@ include eco/eco2.mk
 include eco/eco2_layout.mk
 include g115s/handoff.mk
 endif
+# The respin's rules are read where g115p/ is, since the grade's and the base's trees copy
+# this Makefile without it.
+ifneq ($(wildcard g115p/g115p.mk),)
+include g115p/g115p.mk
+include g115p/checks.mk
+endif

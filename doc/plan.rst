@@ -667,3 +667,187 @@ out row parts under a macro grown by its 1.08 um halo. The rows of the base
 are already cut at the halos, so nothing is left out. The spare map
 (``make g115s-spare-map``) is written from the same DEF and is generated
 again whenever the base's layout changes.
+
+Power-recovered respin
+----------------------
+
+The respin ``vdsp_tile_g115p`` is ECO 2's function synthesized from RTL at
+869 ps, in release 1.3's outline, pins, grid and spare clusters. Its
+standard-cell power must lie at least 10% below ECO 2's in both power windows
+(at most 42.12 mW at full load and 5.62 mW at idle), while the tile's clock
+arrivals stay within 10 ps of ECO 2's, so that a top balanced for release 1.3
+takes it unchanged.
+
+Where the power is
+~~~~~~~~~~~~~~~~~~
+
+We read ECO 2's two power runs (run eco2-power1 in the respin's run record,
+on the ECO 2 layout rebuilt byte for byte from release 1.3) and its
+per-instance report with ``g115p/power_breakdown.py``. The cells' own
+leakage is 0.39 mW at full load and 0.47 mW at idle. The 4.51 mW of the
+sign-off leakage figure include the macros' 4.13 mW, so at idle the cells
+draw 5.78 mW of internal and switching power, nearly all of it in the clock
+network and the registers it clocks.
+
+.. list-table:: ECO 2's standard-cell power by cell class (mW)
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Full load
+     - Idle
+   * - clock buffers
+     - 1,972
+     - 9.64
+     - 3.31
+   * - clock gates
+     - 247
+     - 0.44
+     - 0.11
+   * - flops
+     - 18,446
+     - 14.26
+     - 2.28
+   * - spare flops
+     - 186
+     - 0.27
+     - 0.27
+   * - hold buffers
+     - 17,673
+     - 0.46
+     - 0.01
+   * - repair and port buffers
+     - 17,008
+     - 3.95
+     - 0.13
+   * - lane and reduction arithmetic
+     - 37,395
+     - 15.23
+     - 0.10
+   * - other logic
+     - 22,722
+     - 2.55
+     - 0.04
+   * - total
+     -
+     - 46.80
+     - 6.25
+
+At idle every clock gate is closed, and the clock still reaches 1,520
+registers a cycle: 911 in the memory unit (the address generators, the
+issue and pending addresses, and the bank rows and write flags), 544 in the
+result buffer (the two head words and the port selects), the 186 spare flops
+and the synchronizers and clock-control flops. The ungated trunk above them
+takes 3.19 mW at idle. Shared out by the sinks that each of its buffers
+feeds, 1.91 mW of it serves those registers, 0.66 mW the spare flops, 0.43
+mW the root and leaf gates and 0.19 mW the 32 sample entry gates. The spare
+flops therefore cost 0.83 mW at idle with their tree, not the 0.19 mW of
+their own clock pins.
+
+At full load 5,926 flops are clocked in a mean cycle and 1,691 change. Most
+of the difference lies in the lanes' product, sum and accumulator registers,
+whose gates are open whenever a product is in flight and whose data then
+changes in 40% of the bits. Whole groups change nowhere near as often as
+they are clocked:
+
+.. list-table:: Register groups clocked without need (full load per cycle)
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Clocked
+     - Changing
+     - Clocked at idle
+   * - ``u_scalar.scalar``
+     - 256
+     - 255.7
+     - 0.0
+     - 0
+   * - address generators' descriptors and positions
+     - 356
+     - 355.5
+     - 6.3
+     - 356
+   * - ``u_memory.issue_address``, ``pending_address``
+     - 88
+     - 87.8
+     - 2.1
+     - 88
+   * - bank rows ``u_memory.g_bank[*].g_slice[*].row``
+     - 256
+     - 255.7
+     - 8.4
+     - 256
+   * - result head words ``word_stay``, ``word_move``
+     - 512
+     - 511.4
+     - 31.8
+     - 512
+
+Levers
+~~~~~~
+
+Each lever is estimated from the breakdown, with the flops' own power and
+their share of the buffers above them, and is judged in both windows on the
+respin's layout. Idle levers come first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Full load (mW)
+     - Idle (mW)
+     - Taken
+   * - spare flops on the control root gate's clock, which is closed at idle
+       and open in shift and reset
+     - 0
+     - -0.83
+     - yes
+   * - address generators' base, stride, count and position behind four
+       gated registers each
+     - -0.81
+     - -0.80
+     - yes
+   * - issue and pending addresses behind gated registers
+     - -0.21
+     - -0.20
+     - yes
+   * - scalar registers behind eight gated registers
+     - -0.57
+     - 0
+     - yes
+   * - clock tree with fewer and smaller buffers, padded at the root to keep
+       the arrivals
+     - about -1.5
+     - about -0.5
+     - judged at the tree
+   * - downsizing on the routed layout where paths keep slack
+     - about -1
+     - 0
+     - judged on the routed layout
+   * - bank rows behind a gate of each slice
+     - -0.74
+     - -0.72
+     - no: their enable is the late bank select, 21 ps from failing
+   * - ``word_stay`` behind a gate of each port select copy
+     - -0.65
+     - -0.65
+     - held for a later attempt: the result port's regions and clock to
+       output must stay within 10 ps
+   * - hold buffers
+     - -0.46 at most
+     - 0
+     - no: they switch rarely
+
+A gated register pays for its gate when its group is wide: an ICGx1 clock
+pin takes 2.27 fF against 0.49 fF for a scan flop, so every group moved
+holds at least 11 flops. Each moved group keeps its register and its enable,
+and its gate is opened by the same reset that cleared the register, so the
+respin is equal to ECO 2 register for register. The four taken groups sum
+to about -1.6 mW at full load and -1.8 mW at idle. The tree and the
+downsizing must bring the rest of the 4.68 mW, and the idle ratio stays near
+10%.
+
+RVT cells are not used. The cells leak 0.39 mW at TT in all, an RVT swap
+would slow the slow corner, and the kit views of the hand-off hold only the
+L and SL flavours.

@@ -1,0 +1,110 @@
+# EQUIVALENCE
+# The respin's synthesis against its own RTL, and the respin's RTL against ECO 2's with each
+# library clock gate read as the enable of the registers behind it, so that a register group
+# moved behind a gate is compared with the same group's hold multiplexer in ECO 2. That proof
+# holds scan_en low, since a moved group's gate also opens in shift, where ECO 2's group holds.
+g115p-equiv-synth: $(G115P_RUN)/0_synth.v
+	$(EQUIV_ENV) RTL_FILES="$(G115P_RTL)" tools/equiv.sh $(G115P_RUN)/0_synth.v $(G115P_RUN)/synth/stages \
+	    $(G115P)/equiv_synth
+
+# The RTL change is proved module by module, since the whole tile against ECO 2's RTL ended
+# with no answer (no relation found between the registers that moved behind gates). Every
+# other RTL file must equal ECO 2's, and the top may differ only in the scan enable that it
+# gives the scalar unit, which the functional mode holds low.
+g115p-equiv-eco2: $(G115P)/tree.done $(ECO2)/src.done
+	python3 g115p/rtl_changes.py --golden $(ECO2_SRC)/rtl --candidate $(G115P_TREE)/rtl \
+	    --proved mem/vdsp_address_generator.sv mem/vdsp_memory.sv ctrl/vdsp_scalar.sv --top vdsp_tile.sv
+	g115p/proof/run_modules.sh $(ECO2_SRC) $(G115P_TREE) $(G115P)/equiv_eco2
+
+# BENCH
+# The locked bench on the respin's RTL at the grade's period, at 8 lanes in both simulators
+# and at 4 lanes.
+g115p-bench: $(G115P)/tree.done
+	cd $(G115P_TREE) && tests/run_bench.sh both
+	cd $(G115P_TREE) && LANES=4 tests/run_bench.sh sim
+
+# POWER BREAKDOWN
+# Standard-cell power by sign-off group, cell class and unit in both windows, from the
+# sign-off power runs of a layout. ECO 2's breakdown is the respin's starting point.
+BREAKDOWN = python3 g115p/power_breakdown.py --period $(G115_PERIOD)
+eco2-power-breakdown: $(ECO2_LAYOUT)/8_eco2.odb
+	SIGNOFF=$(SIGNOFF) signoff/power_windows.sh $(TOP)_eco2 eco2_
+	$(BREAKDOWN) --netlist $(ECO2_LAYOUT)/8_eco2.v --load build/signoff/eco2_power_load \
+	    --idle build/signoff/eco2_power_idle >$(ECO2)/power_breakdown.txt || { cat $(ECO2)/power_breakdown.txt; exit 1; }
+	cat $(ECO2)/power_breakdown.txt
+
+g115p-power-breakdown: $(G115P_RUN)/8_eco.odb
+	SIGNOFF=$(SIGNOFF) signoff/power_windows.sh $(TOP)_g115p g115p_
+	$(BREAKDOWN) --netlist $(G115P_RUN)/8_eco.v --load build/signoff/g115p_power_load \
+	    --idle build/signoff/g115p_power_idle >$(G115P)/power_breakdown.txt || { cat $(G115P)/power_breakdown.txt; exit 1; }
+	cat $(G115P)/power_breakdown.txt
+
+# The breakdown must refuse a per-instance report that lacks an instance of the netlist.
+g115p-power-breakdown-bad: $(G115P_RUN)/8_eco.odb
+	rm -rf $(G115P)/breakdown_bad
+	mkdir -p $(G115P)/breakdown_bad
+	for window in load idle; do \
+	    mkdir -p $(G115P)/breakdown_bad/$$window/power $(G115P)/breakdown_bad/$$window/activity; \
+	    cp build/signoff/g115p_power_$$window/report.json $(G115P)/breakdown_bad/$$window/; \
+	    ln -s $(abspath build/signoff/g115p_power_$$window/activity/activity.tcl) $(G115P)/breakdown_bad/$$window/activity/; \
+	    awk 'NR != 1000' build/signoff/g115p_power_$$window/power/instances.tsv >$(G115P)/breakdown_bad/$$window/power/instances.tsv; \
+	done
+	@if $(BREAKDOWN) --netlist $(G115P_RUN)/8_eco.v --load $(G115P)/breakdown_bad/load --idle $(G115P)/breakdown_bad/idle \
+	    >$(G115P)/breakdown_bad/out.txt; then \
+	    echo "g115p-power-breakdown-bad: FAIL the breakdown passed a report without an instance"; exit 1; fi
+	@grep -q 'without power' $(G115P)/breakdown_bad/out.txt \
+	    || { echo "g115p-power-breakdown-bad: FAIL the breakdown failed for another reason"; cat $(G115P)/breakdown_bad/out.txt; exit 1; }
+	@echo "g115p-power-breakdown-bad: PASS the breakdown refused a report without an instance"
+
+# SPARE CELLS
+# The base's spare check with the spare flops' clock taken from the control root gate.
+G115P_SPARE_DEF ?= $(G115P_RUN)/8_eco.def
+G115P_SPARE_CHECK = python3 g115p/check_spares.py --kit $(KIT) --settings g115p/settings.tcl
+g115p-spare-check: $(G115P_RUN)/8_eco.odb
+	$(G115P_SPARE_CHECK) --def $(G115P_SPARE_DEF)
+
+# The spare map is committed with the respin and written again whenever its layout changes.
+g115p-spare-map: $(G115P_RUN)/8_eco.odb
+	python3 g115s/spare_map.py --def $(G115P_SPARE_DEF) --kit $(KIT) --out g115p/spare_map.csv
+
+# EQUIVALENCE OF THE LAYOUT
+# The final netlist against the respin's RTL, with scan_en held low and without scan_out,
+# after the cloned sample entry gates are folded into their originals as in the base.
+g115p-equiv: $(G115P_RUN)/8_eco.odb $(G115P_RUN)/0_synth.v
+	mkdir -p $(G115P)/equiv
+	$(G115S_FOLD) --netlist $(G115P_RUN)/8_eco.v --out $(G115P)/equiv/8_eco.folded.v --pairs $(G115P)/equiv/pairs.txt
+	g115s/prove_pairs.sh $(G115P_RUN)/8_eco.v $(G115P)/equiv/pairs.txt $(G115P)/equiv/pairs
+	$(EQUIV_ENV) RTL_FILES="$(G115P_RTL)" HOLD=scan_en=0 REMOVE_PORTS=scan_out \
+	    tools/equiv.sh $(G115P)/equiv/8_eco.folded.v $(G115P_RUN)/synth/stages $(G115P)/equiv/final
+
+g115p-early: $(G115P_RUN)/3_place.odb
+	$(SIGNOFF) run signoff/$(TOP)_g115p.toml --early $(G115P_RUN)/3_place.def -j 4 --out build/signoff/g115p_early
+
+# FLOW CHECK
+# Every stage log at the grade's period, then the flow's own check of constraints, supplies
+# and routing in both modes.
+g115p-flow-check: $(G115P_RUN)/8_eco.odb
+	python3 g115/check_period.py --run $(G115P_RUN) --period $(G115_PERIOD) \
+	    --synthesis "$$(tools/synth_period.sh $(G115P_RUN)/0_synth.log)"
+	@status=0; for mode in func shift; do \
+	    log=$(G115P_ABS)/flow_check.$$mode.log; \
+	    ($(G115P_IN) PENDING=$(abspath signoff/pending) STAGE=8_eco MODE=$$mode $(PNR) flow/flow_check.tcl) >$$log 2>&1 || status=1; \
+	    grep -E '^(PASS|OPEN|FAIL) |^flow check' $$log || { tail -5 $$log; status=1; }; \
+	done; exit $$status
+
+# PROJECT CHECKS ON THE RESPIN'S LAYOUT
+g115p-checks: $(G115P_RUN)/8_eco.odb
+	@status=0; \
+	($(G115P_IN) DEF=$(G115P_ABS)/1_floorplan.def $(OPENROAD) flow/check_outline.tcl) || status=1; \
+	($(G115P_IN) $(OPENROAD) $(abspath g115s/check_floorplan.tcl)) || status=1; \
+	for run in $(SKEW_RUNS); do \
+	    mode=$${run%/*}; corner=$${run#*/}; log=$(G115P_ABS)/skew.$${mode}_$$corner.log; \
+	    ($(G115P_IN) DB=$(G115P_ABS)/8_eco.odb MODE=$$mode CORNER=$$corner $(PNR) flow/skew.tcl) >$$log 2>&1 || status=1; \
+	    grep '^skew' $$log || { tail -5 $$log; status=1; }; \
+	done; \
+	($(G115P_IN) NETLIST=$(G115P_ABS)/8_eco.v tclsh flow/slvt_share.tcl) || status=1; \
+	python3 tests/scan/run_scan.py --netlist $(G115P_RUN)/8_eco.v --record $(G115P_RUN)/3_place.log \
+	    --work $(G115P)/scan || status=1; \
+	$(G115P_SPARE_CHECK) --def $(G115P_SPARE_DEF) || status=1; \
+	SIGNOFF=$(SIGNOFF) signoff/power_windows.sh $(TOP)_g115p g115p_ || status=1; \
+	exit $$status

@@ -108,3 +108,68 @@ g115p-checks: $(G115P_RUN)/8_eco.odb
 	$(G115P_SPARE_CHECK) --def $(G115P_SPARE_DEF) || status=1; \
 	SIGNOFF=$(SIGNOFF) signoff/power_windows.sh $(TOP)_g115p g115p_ || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# Every view of ECO 2's hand-off, written from the respin's layout with the base's settings
+# and constraints, and the spare map. The abstract's pins must equal ECO 2's shape for shape,
+# and the clock arrivals and the result port's clock to output must lie within 10 ps of
+# ECO 2's hand-off, which make eco2-handoff writes first.
+G115P_HANDOFF_DIR = build/handoff_g115p
+g115p-handoff: THREADS = 4
+g115p-handoff: g115p/spare_map.csv g115s/spare_map.py g115p/compare_handoff.py
+	$(call require_files,$(ECO2_HANDOFF_DIR)/$(TOP).lef $(ECO2_HANDOFF_DIR)/clock_insertion.txt,make eco2-handoff writes it)
+	$(MAKE) --no-print-directory g115s-handoff-views G115S_VIEWS_LAYOUT=$(G115P_RUN)/8_eco \
+	    G115S_VIEWS_DIR=$(G115P_HANDOFF_DIR)
+	python3 g115s/spare_map.py --def $(G115P_RUN)/8_eco.def --kit $(KIT) --out $(G115P_HANDOFF_DIR)/work/spare_map.csv
+	@diff <(sed '1s/ from [^ ]* / /' g115p/spare_map.csv) <(sed '1s/ from [^ ]* / /' $(G115P_HANDOFF_DIR)/work/spare_map.csv) \
+	    >/dev/null || { echo "g115p-handoff: FAIL g115p/spare_map.csv is not the map of $(G115P_RUN)/8_eco.def;" \
+	    "make g115p-spare-map"; exit 1; }
+	cp g115p/spare_map.csv $(G115P_HANDOFF_DIR)/
+	python3 flow/compare_pins.py --lef $(ECO2_HANDOFF_DIR)/$(TOP).lef $(G115P_HANDOFF_DIR)/$(TOP).lef
+	python3 g115p/compare_handoff.py --reference $(ECO2_HANDOFF_DIR) --respin $(G115P_HANDOFF_DIR)
+
+# The comparison must fail on a copy of ECO 2's hand-off whose register mean at SS is 11 ps
+# later, and on one that lacks a res_data bit.
+g115p-compare-handoff-bad: g115p/compare_handoff.py
+	$(call require_files,$(ECO2_HANDOFF_DIR)/clock_insertion.txt $(ECO2_HANDOFF_DIR)/work/netlist_func_SS.tsv,make eco2-handoff writes it)
+	rm -rf $(G115P)/compare_bad
+	mkdir -p $(G115P)/compare_bad/late/work $(G115P)/compare_bad/short/work
+	awk '$$1 == "core_clk" && $$3 == "SS" { $$7 = sprintf("%.1f", $$7 + 11) } { print }' \
+	    $(ECO2_HANDOFF_DIR)/clock_insertion.txt >$(G115P)/compare_bad/late/clock_insertion.txt
+	cp $(ECO2_HANDOFF_DIR)/work/netlist_func_SS.tsv $(ECO2_HANDOFF_DIR)/work/netlist_func_FF.tsv $(G115P)/compare_bad/late/work/
+	cp $(ECO2_HANDOFF_DIR)/clock_insertion.txt $(G115P)/compare_bad/short/
+	grep -v '^res_data\[17\]' $(ECO2_HANDOFF_DIR)/work/netlist_func_SS.tsv >$(G115P)/compare_bad/short/work/netlist_func_SS.tsv
+	cp $(ECO2_HANDOFF_DIR)/work/netlist_func_FF.tsv $(G115P)/compare_bad/short/work/
+	@for bad in late short; do \
+	    if python3 g115p/compare_handoff.py --reference $(ECO2_HANDOFF_DIR) --respin $(G115P)/compare_bad/$$bad \
+	        >$(G115P)/compare_bad/$$bad.log; then \
+	        echo "g115p-compare-handoff-bad: FAIL the comparison passed the $$bad copy"; exit 1; fi; \
+	    grep 'compare-handoff: FAIL' $(G115P)/compare_bad/$$bad.log; \
+	done
+	@echo "g115p-compare-handoff-bad: PASS the comparison failed on both bad copies"
+
+# SECOND PLACEMENT
+# The respin's stages from its scan database again, in a tree of their own whose settings
+# differ from the respin's in the placement density alone, through detailed routing and the
+# ECO stage. The run record names the setting; the released layout is the first.
+G115P_SECOND = $(G115P)/second
+G115P_SECOND_DENSITY = 0.68
+G115P_SECOND_STAGES = g115p/global_place.tcl g115p/spares.tcl g115s/place.tcl g115p/cts.tcl g115p/global_route.tcl \
+    flow/detailed_route.tcl flow/final.tcl g115p/eco.tcl
+g115p-second: $(G115P_RUN)/2_scan.odb
+	rm -rf $(G115P_SECOND)
+	mkdir -p $(G115P_SECOND)/flow
+	cp -r $(G115P_TREE) $(G115P_SECOND)/tree
+	rm $(G115P_SECOND)/tree/flow/settings.tcl
+	sed 's/^set place_density .*/set place_density $(G115P_SECOND_DENSITY)/' g115p/settings.tcl >$(G115P_SECOND)/tree/flow/settings.tcl
+	@test "$$(diff g115p/settings.tcl $(G115P_SECOND)/tree/flow/settings.tcl | grep -c '^[<>]')" = 2 \
+	    || { echo "g115p-second: FAIL the settings differ in more than the density"; exit 1; }
+	cp $(G115P_RUN)/2_scan.odb $(G115P_SECOND)/flow/
+	@for script in $(G115P_SECOND_STAGES); do \
+	    log=$(abspath $(G115P_SECOND))/flow/$$(basename $$script .tcl).log; \
+	    (cd $(G115P_SECOND)/tree && KIT=$(KIT) RUN=$(abspath $(G115P_SECOND))/flow THREADS=$(THREADS) \
+	        $(PNR) $(abspath $$script)) >$$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    echo "g115p-second: $$script done"; \
+	done
+	@for stage in 3_place 4_cts 5_global_route 8_eco; do echo "== $$stage"; head -7 $(G115P_SECOND)/flow/$$stage.rpt; done
+	grep -E '^routability|Number of violations' $(G115P_SECOND)/flow/global_route.log $(G115P_SECOND)/flow/eco.log | tail -3

@@ -90,7 +90,7 @@ $(G115P_RUN)/1_floorplan.odb: $(G115P_RUN)/1_floorplan.sha
 
 # LAYOUT STAGES
 $(eval $(call g115p_stage,2_scan,flow/scan_swap.tcl,1_floorplan.odb))
-$(eval $(call g115p_stage,3s_global,g115s/global_place.tcl,2_scan.odb))
+$(eval $(call g115p_stage,3s_global,g115p/global_place.tcl,2_scan.odb))
 $(eval $(call g115p_stage,3s_spares,g115p/spares.tcl,3s_global.odb))
 $(eval $(call g115p_stage,3_place,g115s/place.tcl,3s_spares.odb))
 $(G115P_RUN)/3_place.sha: flow/scan_stitch.tcl

@@ -15,21 +15,6 @@ read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 aim_sample_port $sample_port_aim
 
-# CAPACITY OVER THE BANKS
-# Over a macro only M5 to M7 are free, and M6 is the one horizontal layer, between the straps
-# of its mesh. The global router counts those tracks as free, but the detailed router loses
-# many of them to the end-of-line and cut spacing around the via stacks that the crossing
-# nets need, and converged too slowly over the inner bank columns. With the capacity cut
-# here, the global routes spread the crossings over the rows' gaps and the north strip.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
-    set_global_routing_region_adjustment $area -layer M6 -adjustment $bank_m6_adjustment
-}
-
 # GLOBAL ROUTE AND REPAIR
 global_route -congestion_report_file $run/5_global_route.congestion.rpt
 estimate_parasitics -global_routing

@@ -88,7 +88,6 @@ set eco_setup_margin 5          ;# ps
 # ROUTING
 # Each flavour needs its own fillers, since its implant must continue into the gaps.
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
-set bank_m6_adjustment 0.3     ;# share of M6 capacity over each macro kept from global routing
 
 # SPARE CELLS
 # Identical clusters on a regular grid of each standard-cell area. The vertical strips
@@ -123,9 +122,10 @@ set leaf_gate_cells {
 set entry_gate_group 32
 set sample_port_budget 430      ;# ps, smp_valid's input delay in func.sdc
 set sample_port_aim 60          ;# ps past it for placement, the tree and global routing
+set sample_read_levels 3        ;# gate levels of the entries' read multiplexer held in the region
 set sample_region_cells {
     u_sample_buffer.g_entry* u_sample_buffer.count* u_sample_buffer.write_pointer*
-    u_sample_buffer.smp_ready*
+    u_sample_buffer.smp_ready* u_sample_buffer.read_pointer*
 }
 
 # Placement, the tree and global routing aim past the sample port's budget on smp_valid, so

@@ -236,9 +236,14 @@ it where the paths needed it: 18,422 of 117,011 instances (15.7%) on the
 routed layout, against 11.9% in release 1.1. The two power windows of the
 locked bench on the same layout (the steps of ``make g115-checks``) give
 5.475 mW of standard-cell power at idle over 48.137 mW at full load, 11.4%,
-against 11.0% in release 1.1. Leakage is 4.66 mW of the 5.48 mW at idle
-(4.59 of 4.72 mW in 1.1), so the 3.8 points more SLVT cost 0.07 mW of
-leakage. Most of the rise at idle is the internal power of registers and
+against 11.0% in release 1.1. The sign-off leakage figure, 4.66 mW at idle
+(4.59 mW in 1.1), holds the 32 macros' Liberty leakage of 4.12 mW, which is
+not part of the standard-cell power. Read per instance from the idle window's
+report (``power/instances.tsv``, run again on the same layout for the
+respin's record), the cells themselves leak 0.54 mW at idle and 0.41 mW at
+full load, so the idle cell power is almost all internal and switching
+power. The 3.8 points more SLVT cost 0.07 mW of leakage against release 1.1,
+since the macros' share is the same in both. Most of the rise at idle is the internal power of registers and
 clock buffers, which follows the 9.6% faster clock and the 309 more
 registers (sequential 2.29 against 1.74 mW, clock 2.84 against 2.71 mW). The
 ratio stays well under the 15% limit, so SLVT was not held back further.

@@ -13,7 +13,8 @@ g115p-equiv-synth: $(G115P_RUN)/0_synth.v
 # gives the scalar unit, which the functional mode holds low.
 g115p-equiv-eco2: $(G115P)/tree.done $(ECO2)/src.done
 	python3 g115p/rtl_changes.py --golden $(ECO2_SRC)/rtl --candidate $(G115P_TREE)/rtl \
-	    --proved mem/vdsp_address_generator.sv mem/vdsp_memory.sv ctrl/vdsp_scalar.sv --top vdsp_tile.sv
+	    --proved mem/vdsp_address_generator.sv mem/vdsp_memory.sv ctrl/vdsp_result_buffer.sv ctrl/vdsp_scalar.sv \
+	    --top vdsp_tile.sv
 	g115p/proof/run_modules.sh $(ECO2_SRC) $(G115P_TREE) $(G115P)/equiv_eco2
 
 # BENCH

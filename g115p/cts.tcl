@@ -76,9 +76,29 @@ unset_dont_use $clock_buffers
 # TREE
 # The macros stay on the tree: each bank's gate drives only its four macros, and the
 # tree builder balances them with the registers. The large buffers and a tight skew
-# bound, which gated and free branches share, keep the tree short and even.
+# bound, which gated and free branches share, keep the tree short and even. The tree is
+# built for the clock alone and to a slower edge at the registers: timed against the data
+# paths, it gave branches buffers of their own for skew on purpose (2,031 buffers on the
+# respin's placement against 1,081), which the repair after the tree does not need.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -no_gate_clones
+    -max_skew $clock_max_skew -no_gate_clones -no_timing -max_slew $clock_max_slew
+
+# ROOT BUFFER
+# The tree builder put its root buffer 26 um from the clock port, and the port's driver then
+# saw that wire: the port budgets' reference arrival was 9 ps later against the registers'
+# than on ECO 2. The root buffer goes beside the port, as on ECO 2, where legalization puts
+# it on the nearest free sites.
+set clock_port [$block findBTerm clk]
+set root_loads [lmap iterm [[$clock_port getNet] getITerms] { $iterm getInst }]
+if {[llength $root_loads] != 1} { error "clock tree: the clock port drives [llength $root_loads] cells, not one" }
+set root [lindex $root_loads 0]
+set port_box [$clock_port getBBox]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2 - [[$root getMaster] getWidth] / 2}]
+set root_y [expr {[$core yMax] - [[$root getMaster] getHeight]}]
+$root setLocation $root_x $root_y
+$root setPlacementStatus PLACED
+puts [format "clock tree: root buffer %s beside the clock port at %.2f %.2f um" [$root getName] \
+    [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
 
 # TIMING REPAIR
 # The port budgets follow the tree, so the constraints are read again once it is built.

@@ -74,6 +74,7 @@ set sync_first_stages {*first_stage*}   ;# synchronizer wrappers' first flops
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 15
+set clock_max_slew 70          ;# ps aimed at register clock pins
 set clock_wire_layer M5
 set core_skew_limit 60         ;# ps, every core-clock register and SRAM clock pin
 set hold_margin 10             ;# ps at both corners
@@ -81,7 +82,7 @@ set hold_cells {HB*xp67_ASAP7_75t_L}
 
 # ECO
 # Timing comes from extracted wires there, so a smaller hold margin serves.
-set eco_hold_margin 5
+set eco_hold_margin 8            ;# the array's flat hold check takes 6 ps of a block's margin
 set eco_slew_margin 5           ;# percent, for the base's ECO stage
 set eco_setup_margin 5          ;# ps
 

@@ -314,19 +314,21 @@ idle-power:
 	SIGNOFF=$(SIGNOFF) signoff/power_windows.sh $(TOP) ""
 
 # SIGN-OFF
-# Every stage of release 1.0, of ECO 1, of the speed grade G115, of the spare-cell base and of
-# ECO 2 from the checked-out files, the whole sign-off run of each, then the project's own
-# checks on the five layouts. ECO 2's stage reads the base's layout, so the base comes first.
+# Every stage of release 1.0, of ECO 1, of the speed grade G115, of the spare-cell base, of
+# ECO 2 and of the power-recovered respin from the checked-out files, the whole sign-off run
+# of each, then the project's own checks on the six layouts. ECO 2's stage reads the base's
+# layout, so the base comes first.
 .PHONY: signoff release signoff-layouts
-# Five layouts, their whole sign-off runs and the hand-offs write about 35 GB, so the disk
+# Six layouts, their whole sign-off runs and the hand-offs write about 42 GB, so the disk
 # is checked first.
 .PHONY: signoff-space
 signoff-space:
-	CI_MIN_FREE_GB=40 bash .ci/free_space.sh
+	CI_MIN_FREE_GB=48 bash .ci/free_space.sh
 # ECO 2's sign-off also reads the patched sources' design file and their synthesis.
 signoff-layouts: signoff-space final eco1 g115 g115s
 	$(MAKE) --no-print-directory eco2-layout
 	$(MAKE) --no-print-directory eco2-synth
+	$(MAKE) --no-print-directory g115p
 signoff: signoff-layouts
 	signoff/run_all.sh
 

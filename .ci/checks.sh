@@ -109,23 +109,27 @@ step cases_current python3 model/make_cases.py --check
 # FUNCTION
 step signoff_function signoff_step vdsp_tile build/ci/function --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function
 
-# FLOW AT FULL SIZE
-step flow make final
-step floorplan_check make check
-step flow_check make flow-check
-step skew make skew
-step slvt_share make slvt
-step scan_shift make scan-sim
+# RELEASE 1.0 AND ECO 1 WITHOUT LAYOUT
+# The two oldest layouts are routed by make signoff and make release only, so that the
+# respin's lane from synthesis fits the landing's time; their synthesis, four-state check
+# and patched benches still run here.
+step synthesis make synth
 step xcheck make xcheck
-step signoff_early signoff_step vdsp_tile build/ci/early --early build/flow/3_place.def -j 4 --out build/signoff/ci_early
-step equivalence make equiv
-
-# FUNCTIONAL ECO 1 THROUGH DETAILED ROUTING
-step eco1_layout make eco1
-step eco1_model bash -c "cd build/eco1/src && python3 -m unittest discover model && python3 model/make_cases.py --check"
+step eco1_model bash -c "make eco1-src && cd build/eco1/src && python3 -m unittest discover model && python3 model/make_cases.py --check"
 step eco1_function signoff_step vdsp_tile_eco1 build/ci/eco1_function --only lock,design,bench -j 4 --out build/signoff/ci_eco1_function
-step eco1_early signoff_step vdsp_tile_eco1 build/ci/eco1_early --early build/eco1/8_eco1.def -j 4 --out build/signoff/ci_eco1_early
-step eco1_equivalence make eco1-equiv
+
+# POWER-RECOVERED RESPIN FROM SYNTHESIS THROUGH DETAILED ROUTING
+step g115p_synthesis make g115p-synth THREADS=8
+step g115p_equivalence_synthesis make g115p-equiv-synth
+step g115p_rtl_proofs make g115p-equiv-eco2
+step g115p_rtl_changes_bad make g115p-rtl-changes-bad
+step g115p_bench make g115p-bench
+step g115p_function signoff_step vdsp_tile_g115p build/ci/g115p_function --only lock,design,bench -j 4 --out build/signoff/ci_g115p_function
+step g115p_layout make g115p THREADS=8
+step g115p_spare_check make g115p-spare-check
+step g115p_spare_check_bad make g115p-spare-check-bad
+step g115p_early signoff_step vdsp_tile_g115p build/ci/g115p_early --early build/g115p/flow/3_place.def -j 4 --out build/signoff/ci_g115p_early
+step g115p_equivalence make g115p-equiv
 
 # GRADE RESULTS
 wait $grade

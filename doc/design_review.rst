@@ -12,7 +12,8 @@ grade G115 (release 1.2) was reviewed the same way and gave G1-1 to G1-5. B-1
 to B-3 are weaknesses of the release 1.1 bench found while the grade was
 built; the bench is locked, so each is covered outside it. The plan of the
 spare-cell base and ECO 2 (release 1.3) was reviewed the same way and gave
-M1-1 to M1-5. The last column names
+M1-1 to M1-5, and the plan of the power-recovered respin gave P1-1 to P1-5.
+The last column names
 the bench run (``+test=NAME`` of the testbench), kernel case (``tests/cases``)
 or layout run that covers each row. The ECO's bench run ``saturation`` is
 part of the bench patch in ``eco/eco1``.
@@ -345,3 +346,55 @@ part of the bench patch in ``eco/eco1``.
        lists every check that changes (eight in ``saturation``, not one).
      - ``saturation`` with the bit 8 cases in ``make eco2-bench``; the base
        runs the locked bench unchanged
+   * - P1-1
+     - A lighter tree moves the mean insertion delay, while the array
+       balances against ECO 2's arrivals and the stand-alone constraints
+       count input budgets from the mean; trimming hold to 0 leaves nothing
+       for a flat hold check at the top.
+     - serious
+     - Arrivals (earliest, mean, latest) at SS, TT and FF and the budgets'
+       reference within 10 ps of ECO 2's hand-off, the root buffer beside
+       the clock port, ``res_data`` clock to output within 10 ps, hold
+       between registers at FF +6 ps or more (8 ps of margin in the ECO
+       stage).
+     - ``make g115p-handoff`` (``g115p/compare_handoff.py`` against ECO 2's
+       hand-off; ``make g115p-compare-handoff-bad``); the respin's sign-off
+       hold at FF
+   * - P1-2
+     - An enable written in the RTL alone builds a hold multiplexer on every
+       bit, so the clock pins still toggle.
+     - serious
+     - Register groups clocked without need move behind the gated-register
+       wrapper, each at least 11 bits wide, with the breakdown line as the
+       reason.
+     - ``make eco2-power-breakdown`` and ``make g115p-power-breakdown``;
+       ``make g115p-equiv-eco2`` (module proofs against ECO 2, a mutant
+       that must fail, ``make g115p-rtl-changes-bad``); ``make g115p-bench``
+   * - P1-3
+     - The spare flops explain only 0.19 mW of their own; one tied gate per
+       flop adds power, a gate enable tied to 1 leaves flops untimed, and a
+       gate closed in shift stops the chain.
+     - serious
+     - The breakdown takes the spares', clones' and trunk's idle shares;
+       the spare flops take the control root gate's clock, which is closed
+       at idle and open in shift and reset; no enable is tied.
+     - the breakdowns; ``g115p/check_spares.py`` (clock behind the control
+       gate, enable driven by logic); the scan shift of ``make
+       g115p-checks``; the respin's ECO guide in the integration notes
+   * - P1-4
+     - At 42.12 mW of full load the 15% ratio leaves idle 0.07 mW above ECO
+       2's, and gates moved toward the leaves spend that room.
+     - serious
+     - Every lever judged in both windows, idle levers first; the idle
+       target 5.62 mW.
+     - the idle ratio of every kept run (``signoff/power_windows.sh`` in
+       ``make g115p-checks``) and the attempts' table in the run record
+   * - P1-5
+     - A missed locked power goal fails the respin's sign-off with the
+       release bars, and ``make release`` stops before any hand-off.
+     - serious
+     - A listed miss in ``signoff/pending`` lets the respin end SIGNOFF OPEN
+       without the release bars (``signoff/run_all.sh``), and the other
+       configurations' runs and hand-offs go on.
+     - ``make signoff`` with the respin's pending row; the release run
+       (release 1.4, still open)

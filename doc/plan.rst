@@ -816,24 +816,25 @@ respin's layout. Idle levers come first.
      - -0.57
      - 0
      - yes
-   * - clock tree with fewer and smaller buffers, padded at the root to keep
-       the arrivals
+   * - clock tree with fewer and smaller buffers, built for the clock
+       alone, its root buffer beside the port
      - about -1.5
      - about -0.5
-     - judged at the tree
-   * - downsizing on the routed layout where paths keep slack
-     - about -1
+     - yes
+   * - downsizing where paths keep slack, on the global routes
+     - about -0.5
      - 0
-     - judged on the routed layout
+     - no: on the released placement the route did not close after it
    * - bank rows behind a gate of each slice
      - -0.74
      - -0.72
-     - no: their enable is the late bank select, 21 ps from failing
+     - no: the four slices' equal rows have no partner in the proof, and
+       their enable is the late bank select
    * - ``word_stay`` behind a gate of each port select copy
      - -0.65
      - -0.65
-     - held for a later attempt: the result port's regions and clock to
-       output must stay within 10 ps
+     - no: proved and saving at idle, but the tree of its placement came
+       25 to 32 ps late against ECO 2's arrivals
    * - hold buffers
      - -0.46 at most
      - 0
@@ -846,7 +847,7 @@ and its gate is opened by the same reset that cleared the register, so the
 respin is equal to ECO 2 register for register. The four taken groups sum
 to about -1.6 mW at full load and -1.8 mW at idle. The tree and the
 downsizing must bring the rest of the 4.68 mW, and the idle ratio stays near
-10%.
+10%. The respin's run record gives what each attempt measured.
 
 RVT cells are not used. The cells leak 0.39 mW at TT in all, an RVT swap
 would slow the slow corner, and the kit views of the hand-off hold only the

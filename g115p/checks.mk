@@ -8,14 +8,19 @@ g115p-equiv-synth: $(G115P_RUN)/0_synth.v
 	    $(G115P)/equiv_synth
 
 # The RTL change is proved module by module, since the whole tile against ECO 2's RTL ended
-# with no answer (no relation found between the registers that moved behind gates). Every
-# other RTL file must equal ECO 2's, and the top may differ only in the scan enable that it
-# gives the scalar unit, which the functional mode holds low.
-g115p-equiv-eco2: $(G115P)/tree.done $(ECO2)/src.done
-	python3 g115p/rtl_changes.py --golden $(ECO2_SRC)/rtl --candidate $(G115P_TREE)/rtl \
-	    --proved mem/vdsp_address_generator.sv mem/vdsp_memory.sv ctrl/vdsp_result_buffer.sv ctrl/vdsp_scalar.sv \
-	    --top vdsp_tile.sv
-	g115p/proof/run_modules.sh $(ECO2_SRC) $(G115P_TREE) $(G115P)/equiv_eco2
+# with no answer (no relation found between the registers that moved behind gates). ECO 2's
+# RTL is rebuilt here from the project's sources and patches, apart from ECO 2's own folder.
+# Every other RTL file must equal ECO 2's, and the top may differ only in the scan enable
+# that it gives the scalar unit, which the functional mode holds low.
+G115P_REFERENCE = $(G115P)/reference
+g115p-equiv-eco2: $(G115P)/tree.done
+	rm -rf $(G115P_REFERENCE)
+	mkdir -p $(G115P_REFERENCE)
+	cp -r rtl model tests design.json $(G115P_REFERENCE)/
+	for patch in $(G115_PATCHES) eco/eco2/rtl.patch; do patch -p1 -s -d $(G115P_REFERENCE) <$$patch || exit 1; done
+	python3 g115p/rtl_changes.py --golden $(G115P_REFERENCE)/rtl --candidate $(G115P_TREE)/rtl \
+	    --proved mem/vdsp_address_generator.sv mem/vdsp_memory.sv ctrl/vdsp_scalar.sv --top vdsp_tile.sv
+	g115p/proof/run_modules.sh $(G115P_REFERENCE) $(G115P_TREE) $(G115P)/equiv_eco2
 
 # BENCH
 # The locked bench on the respin's RTL at the grade's period, at 8 lanes in both simulators
@@ -154,7 +159,7 @@ g115p-compare-handoff-bad: g115p/compare_handoff.py
 # differ from the respin's in the placement density alone, through detailed routing and the
 # ECO stage. The run record names the setting; the released layout is the first.
 G115P_SECOND = $(G115P)/second
-G115P_SECOND_DENSITY = 0.68
+G115P_SECOND_DENSITY = 0.66
 G115P_SECOND_STAGES = g115p/global_place.tcl g115p/spares.tcl g115s/place.tcl g115p/cts.tcl g115p/global_route.tcl \
     flow/detailed_route.tcl flow/final.tcl g115p/eco.tcl
 g115p-second: $(G115P_RUN)/2_scan.odb
@@ -174,3 +179,27 @@ g115p-second: $(G115P_RUN)/2_scan.odb
 	done
 	@for stage in 3_place 4_cts 5_global_route 8_eco; do echo "== $$stage"; head -7 $(G115P_SECOND)/flow/$$stage.rpt; done
 	grep -E '^routability|Number of violations' $(G115P_SECOND)/flow/global_route.log $(G115P_SECOND)/flow/eco.log | tail -3
+
+# The file comparison must fail on a copy of the respin's RTL with one more changed file.
+g115p-rtl-changes-bad: $(G115P)/tree.done
+	rm -rf $(G115P)/rtl_bad
+	cp -r $(G115P_TREE)/rtl $(G115P)/rtl_bad
+	sed -i '$$a // changed' $(G115P)/rtl_bad/lane/vdsp_lane.sv
+	@if python3 g115p/rtl_changes.py --golden $(G115P_REFERENCE)/rtl --candidate $(G115P)/rtl_bad \
+	    --proved mem/vdsp_address_generator.sv mem/vdsp_memory.sv ctrl/vdsp_scalar.sv --top vdsp_tile.sv \
+	    >$(G115P)/rtl_bad.log; then echo "g115p-rtl-changes-bad: FAIL the check passed a changed lane"; exit 1; fi
+	@grep -q 'lane/vdsp_lane.sv: changed and not proved' $(G115P)/rtl_bad.log \
+	    || { echo "g115p-rtl-changes-bad: FAIL the check failed for another reason"; cat $(G115P)/rtl_bad.log; exit 1; }
+	@echo "g115p-rtl-changes-bad: PASS the check failed on a changed lane"
+
+# The spare check must fail on a copy with one spare flop clocked from an ungated leaf of
+# the core clock instead of the control root gate.
+g115p-spare-check-bad: $(G115P_RUN)/8_eco.odb
+	mkdir -p $(G115P)/spare_check
+	python3 g115s/spare_faults.py --def $(G115P_SPARE_DEF) --move-input spare_c003_14_sdfhx1/CLK --to clknet_leaf_0_clk \
+	    --out $(G115P)/spare_check/ungated.def
+	$(G115P_SPARE_CHECK) --def $(G115P)/spare_check/ungated.def >$(G115P)/spare_check/ungated.log; test $$? -eq 1
+	cat $(G115P)/spare_check/ungated.log
+	grep -q '^spares: flops: FAIL' $(G115P)/spare_check/ungated.log
+	rm $(G115P)/spare_check/ungated.def
+	@echo "spare check: fails on a spare flop on the ungated clock"

@@ -36,6 +36,54 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# EARLY LEAF GATES
+# The tree can reach one of the respin's leaf gates well ahead of every other register, and
+# its registers then widen the skew at the slow corner. Such a gate gets a clock buffer
+# between it and its registers, from the arrivals on the extracted wires.
+set early_gate_margin 4         ;# ps that a gate's registers may lead the first percentile
+set early_gate_buffer BUFx4f_ASAP7_75t_SL
+set arrivals {}
+set gate_earliest {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+    lappend arrivals $arrival
+    # The gate above the register, through the buffers of its subtree.
+    set name [string map {\\ {}} [get_full_name $pin]]
+    set register [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    if {$register eq "NULL"} continue
+    set net [[$register findITerm [string range $name [expr {[string last / $name] + 1}] end]] getNet]
+    set gate ""
+    for {set level 0} {$level < 16 && $net ne "NULL"} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { set gate [$driver getName]; break }
+        if {![regexp {^(BUF|INV|CKINV)} $master]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$gate ne "" && (![dict exists $gate_earliest $gate] || $arrival < [dict get $gate_earliest $gate])} {
+        dict set gate_earliest $gate $arrival
+    }
+}
+set arrivals [lsort -real $arrivals]
+set reference [lindex $arrivals [expr {[llength $arrivals] / 100}]]
+dict for {gate earliest} $gate_earliest {
+    set leaf 0
+    foreach pattern $leaf_gate_cells {
+        if {[string match $pattern $gate]} { set leaf 1 }
+    }
+    if {!$leaf || $reference - $earliest <= $early_gate_margin} continue
+    set gated [[[$block findInst $gate] findITerm GCLK] getNet]
+    insert_buffer -net [$gated getName] -buffer_cell $early_gate_buffer -buffer_name ${gate}_delay \
+        -net_name [$gated getName]_delay
+    puts [format "eco: the registers of %s came at %.1f ps, %.1f ps before the first percentile; its clock is buffered" \
+        $gate $earliest [expr {$reference - $earliest}]]
+}
+
 # SLEW AND SETUP
 # Detours of the router leave a few pins past the slow corner's slew limit on the extracted
 # wires, and a few sample port inputs whose hold padding at FF costs setup at SS. Both are

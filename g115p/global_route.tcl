@@ -19,13 +19,6 @@ aim_sample_port $sample_port_aim
 global_route -congestion_report_file $run/5_global_route.congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -hold -hold_margin $hold_margin
-
-# POWER RECOVERY
-# Repair sizes cells up and takes SLVT on paths that later keep slack. Those are sized down
-# and swapped back here, on the global routes and before the wires are drawn, and hold is
-# repaired again after them.
-repair_timing -recover_power 100
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -57,7 +57,7 @@ set strap_width_top 1.2
 set strap_width_banks 2.0      ;# M8 and M9 over the bank columns
 
 # PLACEMENT
-set place_density 0.70
+set place_density 0.68          ;# at 0.70 the router stopped over the bottom of the east inner bank column
 set signal_layers M2-M7        ;# M1 holds the cells' pins and rails
 set clock_layers M4-M7
 set max_fanout 24              ;# splits the stream-ready and advance nets into trees

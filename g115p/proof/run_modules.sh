@@ -25,9 +25,6 @@ list "$candidate" vdsp_pkg.sv clock/vdsp_clock_gate.sv lane/vdsp_gated_register.
     >"$work/lists/generator_candidate.f"
 list "$golden" $memory_files >"$work/lists/memory_golden.f"
 list "$candidate" lane/vdsp_gated_register.sv $memory_files >"$work/lists/memory_candidate.f"
-list "$golden" vdsp_pkg.sv clock/vdsp_clock_gate.sv ctrl/vdsp_result_buffer.sv >"$work/lists/result_golden.f"
-list "$candidate" vdsp_pkg.sv clock/vdsp_clock_gate.sv lane/vdsp_gated_register.sv ctrl/vdsp_result_buffer.sv \
-    >"$work/lists/result_candidate.f"
 list "$golden" vdsp_pkg.sv ctrl/vdsp_scalar.sv >"$work/lists/scalar_golden.f"
 echo "$proof/vdsp_scalar_shell.sv" >>"$work/lists/scalar_golden.f"
 list "$candidate" vdsp_pkg.sv clock/vdsp_clock_gate.sv lane/vdsp_gated_register.sv ctrl/vdsp_scalar.sv \
@@ -41,8 +38,6 @@ status=0
 cd "$root"
 HOLD=scan_en=0 CLOCK_PORTS="clk $banks" tools/module_equiv.sh vdsp_memory \
     "$work/lists/memory_golden.f" "$work/lists/memory_candidate.f" "$work/memory" || status=1
-HOLD=scan_en=0 CLOCK_PORTS=clk tools/module_equiv.sh vdsp_result_buffer \
-    "$work/lists/result_golden.f" "$work/lists/result_candidate.f" "$work/result" || status=1
 GOLDEN_TOP=vdsp_scalar_shell HOLD=scan_en=0 CLOCK_PORTS=clk_control tools/module_equiv.sh vdsp_scalar \
     "$work/lists/scalar_golden.f" "$work/lists/scalar_candidate.f" "$work/scalar" || status=1
 
@@ -69,7 +64,7 @@ else
 fi
 
 if [ "$status" = 0 ]; then
-    echo "module proofs: PASS the respin's memory, result buffer and scalar units equal ECO 2's"
+    echo "module proofs: PASS the respin's memory and scalar units equal ECO 2's"
 else
     echo "module proofs: FAIL"
 fi

@@ -102,6 +102,28 @@ step kit make kit
 ) >build/ci/g115.out 2>&1 &
 grade=$!
 
+# POWER-RECOVERED RESPIN FROM SYNTHESIS THROUGH DETAILED ROUTING
+# The respin has RTL of its own, so it runs as a lane of its own from synthesis, beside the
+# grade and the steps below, and reports its steps when it is done.
+(
+    passed=0
+    failed=0
+    failures=""
+    step g115p_synthesis make g115p-synth THREADS=8
+    step g115p_layout make g115p THREADS=8
+    step g115p_equivalence_synthesis make g115p-equiv-synth
+    step g115p_rtl_proofs make g115p-equiv-eco2
+    step g115p_rtl_changes_bad make g115p-rtl-changes-bad
+    step g115p_bench make g115p-bench
+    step g115p_function signoff_step vdsp_tile_g115p build/ci/g115p_function --only lock,design,bench -j 4 --out build/signoff/ci_g115p_function
+    step g115p_spare_check make g115p-spare-check
+    step g115p_spare_check_bad make g115p-spare-check-bad
+    step g115p_early signoff_step vdsp_tile_g115p build/ci/g115p_early --early build/g115p/flow/3_place.def -j 4 --out build/signoff/ci_g115p_early
+    step g115p_equivalence make g115p-equiv
+    echo "$passed $failed$failures" >build/ci/g115p.summary
+) >build/ci/g115p.out 2>&1 &
+respin=$!
+
 # MODEL AND CASES
 step model_tests python3 -m unittest discover model
 step cases_current python3 model/make_cases.py --check
@@ -118,19 +140,6 @@ step xcheck make xcheck
 step eco1_model bash -c "make eco1-src && cd build/eco1/src && python3 -m unittest discover model && python3 model/make_cases.py --check"
 step eco1_function signoff_step vdsp_tile_eco1 build/ci/eco1_function --only lock,design,bench -j 4 --out build/signoff/ci_eco1_function
 
-# POWER-RECOVERED RESPIN FROM SYNTHESIS THROUGH DETAILED ROUTING
-step g115p_synthesis make g115p-synth THREADS=8
-step g115p_equivalence_synthesis make g115p-equiv-synth
-step g115p_rtl_proofs make g115p-equiv-eco2
-step g115p_rtl_changes_bad make g115p-rtl-changes-bad
-step g115p_bench make g115p-bench
-step g115p_function signoff_step vdsp_tile_g115p build/ci/g115p_function --only lock,design,bench -j 4 --out build/signoff/ci_g115p_function
-step g115p_layout make g115p THREADS=8
-step g115p_spare_check make g115p-spare-check
-step g115p_spare_check_bad make g115p-spare-check-bad
-step g115p_early signoff_step vdsp_tile_g115p build/ci/g115p_early --early build/g115p/flow/3_place.def -j 4 --out build/signoff/ci_g115p_early
-step g115p_equivalence make g115p-equiv
-
 # GRADE RESULTS
 wait $grade
 cat build/ci/g115.out
@@ -142,6 +151,19 @@ else
     failed=$((failed + 1))
     failures="$failures g115_summary"
     echo "FAIL  g115_summary (the grade's steps left no summary)"
+fi
+
+# RESPIN RESULTS
+wait $respin
+cat build/ci/g115p.out
+if read -r respin_passed respin_failed respin_failures <build/ci/g115p.summary; then
+    passed=$((passed + respin_passed))
+    failed=$((failed + respin_failed))
+    failures="$failures${respin_failures:+ $respin_failures}"
+else
+    failed=$((failed + 1))
+    failures="$failures g115p_summary"
+    echo "FAIL  g115p_summary (the respin's steps left no summary)"
 fi
 
 echo "ci: failed steps:${failures:- none}"

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Fails unless the file system that holds build/ has at least CI_MIN_FREE_GB gigabytes free
-# (default 25; a CI run with the base and ECO 2 writes about 14 GB). A layout stage that
+# (default 25; a CI run with the base, ECO 2 and the respin writes about 20 GB). A layout stage that
 # meets a full disk stops deep inside the flow, so this step names the cause at the start.
 set -u
 min=${CI_MIN_FREE_GB:-25}

@@ -459,5 +459,61 @@ router's violation count, and area the die.
      - 59,261
      - ``release.rst``
 
+   * - respin r1: register groups gated, spare flops on the control gate,
+       the base's scripts
+     - ``b103560``
+     - ECO stage; power windows
+     - +7.8 (flow)
+     - 0
+     - +5.1 (flow)
+     - forecast 35,195 to 48,271 (three placements)
+     - 8,381
+     - 59,261
+     - ``g115p.rst``
+
+   * - respin full5: read multiplexer held in the west strip
+     - ``548f46c``
+     - ECO stage; power windows
+     - +12.5 (flow)
+     - 0
+     - +6.0 (flow)
+     - forecast 6,238
+     - 903
+     - 59,261
+     - ``g115p.rst``
+
+   * - respin a2: tree built for the clock alone (second attempt)
+     - ``f3165f1`` scripts on full5's placement
+     - ECO stage; power windows; hand-off views
+     - +4.9 (flow)
+     - 0
+     - +5.1 (flow)
+     - forecast 6,520
+     - 0
+     - 59,261
+     - ``g115p.rst``
+
+   * - respin r8: ``word_stay`` gated, power recovery (third attempt)
+     - ``f3165f1``
+     - ECO stage; power windows; hand-off views
+     - +5.1 (flow)
+     - 0
+     - +8.0 (flow)
+     - forecast 6,966
+     - 0
+     - 59,261
+     - ``g115p.rst``
+
+   * - respin, density 0.70 and 0.68 and 0.66, released scripts
+     - ``b82d743``
+     - detailed routing at 0.70; ECO stage at 0.68 and 0.66
+     - +3.7 (0.68), +10.3 (0.66) (flow)
+     - 0
+     - +6.4, +8.2 (flow)
+     - forecast 5,858, 5,950, 6,772
+     - 1,208 at 0.70 after detailed routing; 0 and 0
+     - 59,261
+     - ``g115p.rst``
+
 ``signoff.csv`` holds the main figures of the last whole run of each
 configuration, written by the sign-off command with ``--record``.

@@ -278,3 +278,62 @@ tree comes early, is the next step for the three missed figures; it was not
 built in this run.
 
 Core-clock skew by the project's script: see the project checks below.
+
+The function and its proofs
+---------------------------
+
+``g115p/rtl.patch`` moves four register groups of ECO 2's RTL behind the
+gated-register wrapper, each for its line in the breakdown: the address
+generators' base, stride, count and position (four gates a generator), the
+memory unit's issue address and each generator's pending address, and the
+eight scalar registers. Each gate opens for the reset and for exactly the
+writes that ECO 2's hold multiplexer took. The equivalence checker gave no
+answer on the whole tile against ECO 2's RTL (no relation found between the
+registers behind the new gates, after 1,349 s with both resets named); this
+failed proof is kept in ``tools/equiv_gates.sh`` and the proof is done module
+by module (``make g115p-equiv-eco2``): the memory unit (with the generators)
+and the scalar unit are each proved equal to ECO 2's with every library clock
+gate read as the enable of its registers and ``scan_en`` low, after
+``g115p/rtl_changes.py`` has checked that every other RTL file is ECO 2's and
+that the top only gives the scalar unit its scan enable. A mutant whose
+position gate misses the step of an issuing bundle is found not equivalent,
+and the file check fails on a changed lane (``make
+g115p-rtl-changes-bad``). The respin's synthesis is proved equal to its RTL,
+the final netlist (clones folded as in the base) equal to the RTL, and the
+locked bench passes at 869 ps in both simulators and at 4 lanes with cycle
+counts equal to the model.
+
+Two placements
+--------------
+
+The released placement has density 0.68 (``place_density`` in the respin's
+settings); at 0.70 the detailed router stopped with 1,208 violations over
+the bottom of the east inner bank column. The second placement
+(``make g115p-second``, density 0.66, the one changed setting) also routed to
+zero:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Forecast
+     - Setup, global route / ECO stage (flow)
+     - Hold, ECO stage (flow)
+     - Clock buffers
+     - Detailed route
+   * - density 0.68, released
+     - 5,950
+     - -8.4 / +4.1 ps
+     - +6.1 ps
+     - 1,062
+     - 0
+   * - density 0.66, second
+     - 6,772
+     - +3.8 / +10.3 ps
+     - +8.2 ps
+     - 1,448
+     - 0
+
+The sample port path: the entries' gates keep their clones and region as in
+the base; the worst ``smp_valid`` endpoint at global route is given with the
+sign-off below.

@@ -54,8 +54,42 @@ step of releases 1.1, 1.2 and 1.3. The four runs before it, recorded in
 [runs/release.rst](runs/release.rst), found two faults in the Makefile, each
 fixed (`c6c79fc`, `77f2e67`), and led to the lanes (`00057d3`).
 
-What is open: nothing of release 1.3. There is no `signoff/pending` file,
-since no locked check fails; the weaker points are listed below the targets.
+What is open: nothing of release 1.3; the weaker points are listed below the
+targets.
+
+**Release 1.4, in preparation: the power-recovered respin.**
+`vdsp_tile_g115p` is ECO 2's function synthesized from RTL at 869 ps, in
+release 1.3's outline, pins, grid and spare clusters, for the array's next
+base. The address generators', issue and pending addresses' and scalar
+registers sit behind gated registers (proved module by module against ECO
+2's RTL), the spare flops take the control root gate's clock, and the clock
+tree is built for the clock alone with its root buffer beside the port. The
+sample entries' read multiplexer is held in the west strip, which took the
+routing forecast from 35,000 to 48,000 violations down to about 6,000; the
+respin routes to zero on its released placement (density 0.68) and on a
+second one (0.66). Its layout is built by `make g115p` from commit `b82d743`
+(later commits change CI, records and documents); figures below are from
+g115p-whole1 (its whole sign-off run) and g115p-power1, and the record is
+[runs/g115p.rst](runs/g115p.rst).
+
+What is closed of the respin: the lock (the respin's limits and ECO 2's bench
+and model patches); ECO 2's power breakdown and the plan of levers; the RTL
+change, its module proofs and the locked bench at 8 and 4 lanes; idle power
+4.34 mW (target 5.62, ECO 2 6.25) and the idle ratio 9.8%; routing to zero
+on two placements; the spare check and map; SIGNOFF_RESPIN_PLACEHOLDER.
+
+What is open of the respin, and so of release 1.4:
+
+* Standard-cell power at full load is 44.34 mW against the locked goal of
+  42.12 mW (ECO 2: 46.80 mW), after three attempts; the goal is a row of
+  `signoff/pending`, so the respin's sign-off ends SIGNOFF OPEN and it is
+  not signed off. The lanes' datapath draws 26.1 mW of it.
+* Three of 28 hand-off figures lie more than 10 ps from ECO 2's: the
+  earliest clock arrival at SS (-13.2 ps), the latest at FF (+14.2 ps) and
+  the earliest `res_data` clock to output at FF (+15.0 ps). The means and
+  the budgets' references are within 8.4 ps.
+* The release run, the respin's hand-off in `make release`, the integration
+  notes' section on the respin and the release notes of 1.4 are not done.
 
 ## Targets
 

@@ -949,3 +949,64 @@ Run on the base's layout in place of ECO 2's (``make eco2-handoff`` with
 netlist with the SPEF at SS and FF, as in release 1.2. The comparison of the
 shift models with the functional models (0.07 ps, 45 ps and 0.24 ps in the
 Hand-off views section) was not repeated for release 1.3.
+
+The power-recovered respin (release 1.4, in preparation)
+--------------------------------------------------------
+
+``vdsp_tile_g115p`` is ECO 2's function synthesized from RTL for the array's
+next base, in release 1.3's outline and with its pins, grid and spare
+clusters, so a top that placed ECO 2 takes it with no change to its
+floorplan, grid or constraints. It is not signed off: its standard-cell power
+at full load misses the locked goal, and two of its hand-off figures lie
+more than 10 ps from ECO 2's (below). Its views are written by ``make
+g115p-handoff`` into ``build/handoff_g115p`` under the names of ECO 2's,
+with the base's spare map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ECO 2 (release 1.3)
+     - Respin
+   * - Function, ports, register map
+     - SAT bit 8 on the base
+     - the same, from RTL
+   * - Abstract
+     - 798 pins, 876 shapes
+     - equal shape for shape
+   * - Standard-cell power at full load and at idle
+     - 46.80 mW, 6.25 mW
+     - 44.34 mW, 4.34 mW
+   * - ``clk`` insertion at SS, TT and FF (earliest, mean, latest)
+     - 260.3, 284.6, 325.6; 206.1, 225.0, 253.2; 177.6, 194.0, 215.1 ps
+     - 253.1, 291.9, 321.7; 204.9, 233.0, 260.6; 177.7, 202.4, 229.3 ps
+   * - budgets' reference arrival at SS, TT and FF
+     - 296.6, 233.3, 200.1 ps
+     - 303.9, 241.4, 208.5 ps
+   * - ``res_data`` clock to output, latest at SS, earliest at FF
+     - 618.2, 262.0 ps
+     - 612.4, 277.1 ps
+   * - Spare flops
+     - clocked by ungated core-clock leaves
+     - clocked by the control root gate (``u_clock_control.u_control_gate``)
+
+The latest arrival at FF (+14.2 ps) and the earliest ``res_data`` clock to
+output at FF (+15.0 ps) are the two figures outside 10 ps. A top balanced
+for ECO 2 sees the respin's registers 7 to 8 ps later on the mean at every
+corner.
+
+Spare flops and a metal-only change on the respin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The respin's spare flops take the control root gate's clock, which is open
+whenever the control registers (configuration, scalar, register file
+control, issue) are clocked, in reset and in shift, and closed at idle. A
+change on the respin follows ECO 2's guide (The next metal-only ECO), with
+two differences. A spare flop used for a register of the control domain
+needs only its D rewired, as there. A register that must run on the ungated
+core clock cannot take a spare flop as it stands; it is built from a spare
+flop whose clock pin is moved to an ungated leaf net in the same metal
+change, and the change's record names that net and its timing. No gate
+enable is tied to 1 in any such change, since the timer then passes no
+clock edge through the gate. ``g115p/spare_map.csv`` lists the respin's
+spare cells, written from its final layout.

@@ -337,3 +337,66 @@ zero:
 The sample port path: the entries' gates keep their clones and region as in
 the base; the worst ``smp_valid`` endpoint at global route is given with the
 sign-off below.
+
+Sign-off
+--------
+
+g115p-whole1 is ``signoff run signoff/vdsp_tile_g115p.toml --record`` on the
+released layout (DEF sha256 ``6fe88db5b47ea3e7``, built by ``make g115p``
+from commit ``b82d743``). It wrote the respin's row of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL vdsp_tile_g115p (not signed off): 26 passed; failed: electrical; open: goals;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: synth_cells=78540 die_area_um2=59261 cell_area_um2=16893 power_mw=150.46 period_ns=0.869
+            setup_slack_ns=0.002296 hold_slack_ns=0.004709 timed_endpoints=98911 cell_power_mw=44.34
+   electrical  slew/func/SS: 3 pins over; worst load_slew48998/A 0.4659 ns (at most 0.32)
+   ir          drop/VDD 0.946 %, drop/VSS 0.974 % (at most 3)
+   mutants     all 30 of 30, control 20 of 20
+   coverage    lines 100 %, branches 97.9 %
+   routing     0 violations, 0 opens, 0 shorts
+
+The three slew pins sit on one net from the centre to a buffer in the east
+inner pin channel, which the ECO stage's route took 85 um round the crowded
+bottom of the east inner bank column; the flow's own repair had run before
+that route. A second repair round after the ECO route (tried on the same
+database) did not route its 13 nets to zero and is not kept. The slew pins
+are listed in ``signoff/pending`` with the power goal, so the same layout's
+``--only electrical,goals`` run (g115p-open) ends with both items open.
+
+The worst hold is +4.7 ps at FF, between two result buffer entry registers
+along scan chain 5, against the +6 ps that the plan asks between registers
+(the flow's extraction read +6.1 ps after 8 ps of margin). The worst setup is
++2.3 ps at SS.
+
+Project checks (``make g115p-checks``, ``make g115p-flow-check``, ``make
+g115p-equiv``, ``make g115p-equiv-eco2``, ``make g115p-handoff``) on the same
+layout: starting utilization 63.6%; floorplan check passed (66.5% placed,
+18,633 flops in 16 chains); core-clock skew 55.7 ps at SS and 46.7 ps at FF
+(61.4 ps at SS before the ECO stage buffered three early leaf gates); SLVT
+11,246 of 117,230 instances (9.6%); scan shift through all 16 chains; the
+spare check (1,488 spare cells, 1.27%, worst reach 24.35 um, every spare flop
+behind the control gate) and its bad copy; idle over full-load cell power
+4.342 over 44.338 mW, 9.8%; the flow check in both modes; the folded netlist
+proved equal to the respin's RTL; the module proofs; the abstract equal to
+ECO 2's, 798 pins and 876 shapes; 26 of the 28 hand-off figures within 10
+ps of ECO 2's.
+
+What failed or is open
+----------------------
+
+* Standard-cell power at full load: 44.34 mW against the locked 42.12 mW,
+  after three attempts (Power attempts). Open in ``signoff/pending``.
+* Three slew pins at SS on the ECO route's detour (above). Open in
+  ``signoff/pending``.
+* Two hand-off figures outside 10 ps of ECO 2's: the latest clock arrival at
+  FF (+14.2 ps) and the earliest ``res_data`` clock to output at FF (+15.0
+  ps). ``make g115p-handoff`` fails on them; a root pad on an earlier tree is
+  the next step.
+* Hold between registers at FF is +4.7 ps, not +6 ps.
+* The worst ``smp_valid`` endpoint was not measured on the released layout.
+* The release run of release 1.4, the respin's hand-off within ``make
+  release``, and its release notes are not done.
+* The equivalence checker gives no answer on the whole tile against ECO 2's
+  RTL; the module proofs and the file check stand in for it.

@@ -87,6 +87,29 @@ vdsp_tile_g115,setup_slack_ns,0.032286
 vdsp_tile_g115,synth_cells,80004
 vdsp_tile_g115,timed_endpoints,79512
 vdsp_tile_g115,wire_length_um,1.22276e+06
+vdsp_tile_g115p,bench_cycles,633
+vdsp_tile_g115p,bench_idle_end_ns,1302
+vdsp_tile_g115p,bench_idle_start_ns,868
+vdsp_tile_g115p,bench_lanes,8
+vdsp_tile_g115p,bench_load_end_ns,751
+vdsp_tile_g115p,bench_load_start_ns,312
+vdsp_tile_g115p,bench_mvp_cycles,8
+vdsp_tile_g115p,bench_vload_latency,4
+vdsp_tile_g115p,cell_area_um2,16893
+vdsp_tile_g115p,cell_power_mw,44.3384
+vdsp_tile_g115p,core_area_um2,57158.7
+vdsp_tile_g115p,die_area_um2,59261.1
+vdsp_tile_g115p,excepted_endpoints,40962
+vdsp_tile_g115p,exceptions,9
+vdsp_tile_g115p,hold_slack_ns,0.004709
+vdsp_tile_g115p,lane_mac_cycles_ratio,1
+vdsp_tile_g115p,max_delays_ns,10.869
+vdsp_tile_g115p,period_ns,0.869
+vdsp_tile_g115p,power_mw,150.458
+vdsp_tile_g115p,setup_slack_ns,0.002296
+vdsp_tile_g115p,synth_cells,78540
+vdsp_tile_g115p,timed_endpoints,98911
+vdsp_tile_g115p,wire_length_um,1.23694e+06
 vdsp_tile_g115s,bench_cycles,633
 vdsp_tile_g115s,bench_idle_end_ns,1302
 vdsp_tile_g115s,bench_idle_start_ns,868

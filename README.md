@@ -72,11 +72,15 @@ second one (0.66). Its layout is built by `make g115p` from commit `b82d743`
 g115p-whole1 (its whole sign-off run) and g115p-power1, and the record is
 [runs/g115p.rst](runs/g115p.rst).
 
+![Power-recovered respin after routing](doc/layout_g115p.png)
+
 What is closed of the respin: the lock (the respin's limits and ECO 2's bench
 and model patches); ECO 2's power breakdown and the plan of levers; the RTL
 change, its module proofs and the locked bench at 8 and 4 lanes; idle power
 4.34 mW (target 5.62, ECO 2 6.25) and the idle ratio 9.8%; routing to zero
-on two placements; the spare check and map; SIGNOFF_RESPIN_PLACEHOLDER.
+on two placements; the spare check and map; skew 55.7 and 46.7 ps; the
+abstract equal to release 1.3's; every sign-off check but `electrical` and
+the power goal (g115p-whole1: 26 passed).
 
 What is open of the respin, and so of release 1.4:
 
@@ -84,41 +88,50 @@ What is open of the respin, and so of release 1.4:
   42.12 mW (ECO 2: 46.80 mW), after three attempts; the goal is a row of
   `signoff/pending`, so the respin's sign-off ends SIGNOFF OPEN and it is
   not signed off. The lanes' datapath draws 26.1 mW of it.
-* Three of 28 hand-off figures lie more than 10 ps from ECO 2's: the
-  earliest clock arrival at SS (-13.2 ps), the latest at FF (+14.2 ps) and
-  the earliest `res_data` clock to output at FF (+15.0 ps). The means and
-  the budgets' references are within 8.4 ps.
-* The release run, the respin's hand-off in `make release`, the integration
-  notes' section on the respin and the release notes of 1.4 are not done.
+* Two of 28 hand-off figures lie more than 10 ps from ECO 2's: the latest
+  clock arrival at FF (+14.2 ps) and the earliest `res_data` clock to output
+  at FF (+15.0 ps). The means and the budgets' references are within 8.4 ps.
+* Three pins at SS exceed the 320 ps slew limit (worst 466 ps) on one net
+  that the ECO stage's route took round the bottom of the east inner bank
+  column; listed in `signoff/pending`, so the respin's sign-off fails on
+  `electrical` as run and ends OPEN with the list.
+* Hold between registers at FF is +4.7 ps, under the +6 ps asked.
+* The release run, the respin's hand-off within `make release` and the
+  release notes of 1.4 are not done; the integration notes have a first
+  section on the respin (The power-recovered respin).
 
 ## Targets
 
 Release 1.0 and 1.1 run at 952 ps, the others at 869 ps; the port budgets
 keep their absolute values. Release 1.0's and 1.1's figures are from their
-recorded runs (full3 and whole2), G115's from g115-whole2.
+recorded runs (full3 and whole2), G115's from g115-whole2, the respin's from
+g115p-whole1, g115p-power1 and its project checks (power of the base and ECO 2
+from base-whole3 and eco2-power1, G115's from its power windows).
 
-| Target | Required | 1.0 | 1.1 | G115 (1.2) | Base (1.3) | ECO 2 (1.3) |
-|---|---|---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | 0 or more | +25.9 ps | +25.2 ps | +32.3 ps | +24.6 ps | +24.5 ps |
-| Hold, every mode and corner | 0 or more | +5.1 ps | +5.5 ps | +5.6 ps | +3.0 ps | +0.9 ps (`scan_in[5]` into chain 5 at FF) |
-| `scan_en` in `shift`, SS and FF | timed and met (base, ECO 2) | held, untimed | held, untimed | held, untimed | timed, met | timed, met |
-| Port budgets | 430 ps streams, 380 ps bundles, 1.25 ns AHB-Lite | met | met | met | met | met |
-| `res_data` clock to output at SS, worst bit | as G115 (about 650 ps) | n/a | n/a | 626.1 ps | 644.6 ps | 644.6 ps |
-| `smp_valid` into the entry gates | margin on any placement | n/a | n/a | +32.3 ps | +73.3 ps; +34.6 ps at global route on a second placement | as the base |
-| Core-clock skew, SS and FF | 60 ps at most | 24.9, 21.2 ps | 27.9, 21.4 ps | 29.4, 22.0 ps | 58.0, 32.0 ps | 58.0, 32.0 ps |
-| SLVT share of instances | 35% at most | 12.0% | 11.9% | 15.7% | 12.0% | 12.0% |
-| Idle over full-load cell power | 15% at most | 11.1% | 11.0% | 11.4% | 13.4% | 13.4% |
-| Static IR drop, each rail | 3% at most | 0.93% | 0.93% | 0.98% | 1.00% | 1.00% |
-| Die, outline | 59,262 um2 at most, same outline | 59,261 um2 | the same | the same | the same | the same |
-| Starting utilization | the outline check's window | 63.3% | 63.3% | 63.8% | 63.8% | n/a |
-| Cycle counts, load latency, throughput | equal to the model; 4; 1.0 | equal; 4; 1.0 | equal; 4; 1.0 | equal; 4; 1.0 | equal; 4; 1.0 | equal; 4; 1.0; bit 8 cases pass |
-| Spare cells | 1% of instances, 25 um reach | none | none | none | 1,488 (1.27%), 24.35 um | 21 used, listed |
-| Cells added, removed, resized, moved | 0 (ECO 2) | n/a | n/a | n/a | n/a | 0, 0, 0, 0 |
-| Masks changed | M1 to M4 and V1 to V3 (ECO 2) | n/a | n/a | n/a | n/a | M1 to M4, V1 to V3 |
-| Abstract | pins equal to release 1.2's (base, ECO 2) | equal to 1.0's | equal to 1.0's | equal to 1.1's, 798 pins | equal to 1.2's, 798 pins, 876 shapes | equal to 1.2's, 798 pins, 876 shapes |
-| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| Coverage, lines and branches | 90% | 100%, 97.9% | 100%, 97.9% | 100%, 97.9% | 100%, 97.9% | 100%, 98.0% |
-| Mutants caught, all and control | 85%, 70% | 93%, 90% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Target | Required | 1.0 | 1.1 | G115 (1.2) | Base (1.3) | ECO 2 (1.3) | Respin (1.4, open) |
+|---|---|---|---|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 30 ps uncertainty, 5% OCV | 0 or more | +25.9 ps | +25.2 ps | +32.3 ps | +24.6 ps | +24.5 ps | +2.3 ps |
+| Hold, every mode and corner | 0 or more | +5.1 ps | +5.5 ps | +5.6 ps | +3.0 ps | +0.9 ps (`scan_in[5]` into chain 5 at FF) | +4.7 ps (registers at FF; +6 asked: missed) |
+| `scan_en` in `shift`, SS and FF | timed and met (base, ECO 2) | held, untimed | held, untimed | held, untimed | timed, met | timed, met | timed, met |
+| Port budgets | 430 ps streams, 380 ps bundles, 1.25 ns AHB-Lite | met | met | met | met | met | met |
+| `res_data` clock to output at SS, worst bit | as G115 (about 650 ps) | n/a | n/a | 626.1 ps | 644.6 ps | 644.6 ps | 612.4 ps on the hand-off netlist (ECO 2's by the same: 618.2 ps) |
+| `smp_valid` into the entry gates | margin on any placement | n/a | n/a | +32.3 ps | +73.3 ps; +34.6 ps at global route on a second placement | as the base | not measured |
+| Core-clock skew, SS and FF | 60 ps at most | 24.9, 21.2 ps | 27.9, 21.4 ps | 29.4, 22.0 ps | 58.0, 32.0 ps | 58.0, 32.0 ps | 55.7, 46.7 ps |
+| SLVT share of instances | 35% at most | 12.0% | 11.9% | 15.7% | 12.0% | 12.0% | 9.6% |
+| Idle over full-load cell power | 15% at most | 11.1% | 11.0% | 11.4% | 13.4% | 13.4% | 9.8% |
+| Static IR drop, each rail | 3% at most | 0.93% | 0.93% | 0.98% | 1.00% | 1.00% | 0.97% |
+| Die, outline | 59,262 um2 at most, same outline | 59,261 um2 | the same | the same | the same | the same | the same |
+| Starting utilization | the outline check's window | 63.3% | 63.3% | 63.8% | 63.8% | n/a | 63.6% |
+| Cycle counts, load latency, throughput | equal to the model; 4; 1.0 | equal; 4; 1.0 | equal; 4; 1.0 | equal; 4; 1.0 | equal; 4; 1.0 | equal; 4; 1.0; bit 8 cases pass | equal; 4; 1.0 |
+| Spare cells | 1% of instances, 25 um reach | none | none | none | 1,488 (1.27%), 24.35 um | 21 used, listed | 1,488 (1.27%), 24.35 um, flops on the control gate |
+| Cells added, removed, resized, moved | 0 (ECO 2) | n/a | n/a | n/a | n/a | 0, 0, 0, 0 | n/a |
+| Masks changed | M1 to M4 and V1 to V3 (ECO 2) | n/a | n/a | n/a | n/a | M1 to M4, V1 to V3 | n/a |
+| Abstract | pins equal to release 1.2's (base, ECO 2) | equal to 1.0's | equal to 1.0's | equal to 1.1's, 798 pins | equal to 1.2's, 798 pins, 876 shapes | equal to 1.2's, 798 pins, 876 shapes | equal to 1.3's, 798 pins, 876 shapes |
+| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| Coverage, lines and branches | 90% | 100%, 97.9% | 100%, 97.9% | 100%, 97.9% | 100%, 97.9% | 100%, 98.0% | 100%, 97.9% |
+| Mutants caught, all and control | 85%, 70% | 93%, 90% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Standard-cell power, full load and idle | at most 42.12 and 5.62 mW (respin) | n/a | n/a | 48.14, 5.48 mW | 46.80, 6.25 mW | 46.80, 6.25 mW | 44.34, 4.34 mW (full load missed) |
+| Clock arrivals, budgets' reference, `res_data` | within 10 ps of ECO 2's hand-off (respin) | n/a | n/a | n/a | n/a | reference | 26 of 28 figures; FF latest +14.2, `res_data` FF earliest +15.0 ps |
 
 Figures that touch the macros (SRAM paths, power, IR drop) rest on the
 macro's typical-only view and are estimates.
@@ -193,14 +206,12 @@ The test command, which CI runs on every landing, is
     make ci
 
 It first checks that the disk under `build/` has 25 GB free (a run writes
-about 14 GB; `make signoff` and `make release` ask for 40 GB) and sees that
-check fail on a bound of 100,000 GB, then builds the kit views and runs three
+about 20 GB; `make signoff` and `make release` ask for 48 GB) and sees that
+check fail on a bound of 100,000 GB, then builds the kit views and runs four
 makes side by side. The first runs the model's unit tests and the case check,
 the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants`
-checks, release 1.0's flow through detailed routing to GDS with its
-floorplan, flow, skew, SLVT, scan-shift and four-state checks, early run and
-equivalence proof, and ECO 1's patched copy, layout, model tests, `lock`,
-`design` and `bench` checks, early run and proof. The second builds the G115
+checks, release 1.0's synthesis and four-state check, and ECO 1's patched
+model tests, `lock`, `design` and `bench` checks. The second builds the G115
 grade through detailed routing and its ECO stage, runs its flow check and
 that check's failing twin, its `lock`, `design` and `bench` checks, early
 run, equivalence proof and result-buffer proof. Once the grade's scan
@@ -210,9 +221,16 @@ flow check, the early run, the equivalence proof and the folding's failing
 twin, then ECO 2's patched model tests, its `lock`, `design` and `bench`
 checks, the assertion mutant, the metal-only stage, the routing check, the
 layout comparison with the base and its bad input, the early run and the
-proof of the ECO netlist. Coverage, mutants, gate-level runs and the rest of
-the sign-off of ECO 1, G115, the base and ECO 2, their project checks and the
-hand-offs are left to `make signoff` and `make release`. CI (44 steps) took about 25 minutes on a clean clone of `8b0016a` with an empty home folder (ci21: 44 passed, 0 failed); the later commits change documents only. It ends with
+proof of the ECO netlist. The fourth builds the respin from synthesis through
+detailed routing and its ECO stage, and runs the proof of its synthesis, the
+module proofs against ECO 2's RTL with their mutant, the file check and its
+bad copy, the bench at 8 and 4 lanes, its `lock`, `design` and `bench`
+checks, the spare check and its bad copy, the early run and the proof of the
+final netlist. Release 1.0's and ECO 1's layouts are no longer built by CI,
+so that the respin's lane fits; `make signoff` and `make release` build and
+sign them off. Coverage, mutants, gate-level runs and the rest of the
+sign-off of ECO 1, G115, the base, ECO 2 and the respin, their project checks
+and the hand-offs are left to `make signoff` and `make release`. CI_RUN_PLACEHOLDER It ends with
 a line `N passed, N failed`.
 
 Other targets:
@@ -234,7 +252,11 @@ Other targets:
 | `make eco2-check`, `make eco2-compare`, `make eco2-equiv`, `make eco2-checks` | the routing check, the comparison with the base (masks, cells, tapped nets), the folded proof against the patched RTL, and the project's checks on ECO 2 |
 | `make eco2-port-hold-trace` | the trace of ECO 2's worst hold path against the base's, from the folders of both whole sign-off runs |
 | `make eco2-handoff`, `make g115s-handoff` | ECO 2's hand-off views under `build/handoff_eco2`, and the base's GDS, LEF, netlist and spare map under `build/handoff_g115s`, each abstract compared with G115's |
-| `make signoff` | every stage of 1.0, ECO 1, G115, the base and ECO 2 from a clean checkout, the whole sign-off of the five configurations and the project's own checks on the five layouts |
+| `make g115p` | the power-recovered respin: generated tree, synthesis, floorplan, scan, placement with the sample read multiplexer held, spares, clock tree, routing, GDS and the ECO stage under `build/g115p` |
+| `make g115p-checks`, `make g115p-flow-check`, `make g115p-equiv`, `make g115p-equiv-eco2`, `make g115p-spare-check` | the project's checks (with the power windows), the flow check, the folded proof of the final netlist, the module proofs against ECO 2's RTL, and the spare check on the respin |
+| `make eco2-power-breakdown`, `make g115p-power-breakdown` | ECO 2's and the respin's standard-cell power by sign-off group, cell class and unit in both windows |
+| `make g115p-handoff`, `make g115p-second`, `make g115p-spare-map` | the respin's hand-off views compared with ECO 2's, the second placement (density 0.66), and the spare map |
+| `make signoff` | every stage of 1.0, ECO 1, G115, the base, ECO 2 and the respin from a clean checkout, the whole sign-off of the six configurations and the project's own checks on the six layouts |
 | `make release` | `make signoff` with the release bars, then the hand-off views of both grades and of ECO 2, the base's views, and the comparison of each abstract's pins with the release before it |
 | `make idle-power` | the two power windows and the idle ratio |
 | `make handoff` | GDS, LEF abstract, Liberty for SS, TT and FF and for the shift mode at SS and FF, one SPEF, netlist, stand-alone SDC for each mode and corner, clock insertion delays and the set-up script under `build/handoff`, with their checks |
@@ -258,6 +280,7 @@ run-time views, without the withdrawn 256x256 memory, under `build/kit`.
 | `eco/` | ECO 1's and ECO 2's patches, edit steps, layout scripts and make rules |
 | `g115/` | the G115 grade's RTL patch, constraints, settings, own stage steps, proof and make rules |
 | `g115s/` | the spare-cell base's constraints, settings, own stage steps, spare check, spare map, folding proof, hand-off scripts and make rules |
+| `g115p/` | the respin's RTL patch, settings, own stage steps, power breakdown, proofs, spare check and map, hand-off comparison and make rules |
 | `rtl/` | the tile RTL, one module per file |
 | `model/` | the reference model, which writes `tests/cases/` |
 | `tests/` | testbench, cases, cell models, scan-shift, four-state and power checks |

@@ -86,19 +86,24 @@ What is open of the respin, and so of release 1.4:
 
 * Standard-cell power at full load is 44.34 mW against the locked goal of
   42.12 mW (ECO 2: 46.80 mW), after three attempts; the goal is a row of
-  `signoff/pending`, so the respin's sign-off ends SIGNOFF OPEN and it is
-  not signed off. The lanes' datapath draws 26.1 mW of it.
+  `signoff/pending` (open in g115p-whole1), so the respin is not signed
+  off. The lanes' datapath draws 26.1 mW of it.
 * Two of 28 hand-off figures lie more than 10 ps from ECO 2's: the latest
   clock arrival at FF (+14.2 ps) and the earliest `res_data` clock to output
   at FF (+15.0 ps). The means and the budgets' references are within 8.4 ps.
 * Three pins at SS exceed the 320 ps slew limit (worst 466 ps) on one net
   that the ECO stage's route took round the bottom of the east inner bank
-  column; listed in `signoff/pending`, so the respin's sign-off fails on
-  `electrical` as run and ends OPEN with the list.
+  column; listed in `signoff/pending` after g115p-whole1, which failed on
+  `electrical`. A partial run marks the items open; a whole run with the
+  list, which would end SIGNOFF OPEN, was not run.
 * Hold between registers at FF is +4.7 ps, under the +6 ps asked.
-* The release run, the respin's hand-off within `make release` and the
-  release notes of 1.4 are not done; the integration notes have a first
-  section on the respin (The power-recovered respin).
+* The worst `smp_valid` endpoint was not measured on the respin's two
+  placements.
+* `make signoff` over the six layouts was not run end to end (its respin
+  parts were run one by one on the released layout), and the release run,
+  the respin's hand-off within `make release` and the release notes of 1.4
+  are not done; the integration notes have a first section on the respin
+  (The power-recovered respin).
 
 ## Targets
 
@@ -230,7 +235,11 @@ final netlist. Release 1.0's and ECO 1's layouts are no longer built by CI,
 so that the respin's lane fits; `make signoff` and `make release` build and
 sign them off. Coverage, mutants, gate-level runs and the rest of the
 sign-off of ECO 1, G115, the base, ECO 2 and the respin, their project checks
-and the hand-offs are left to `make signoff` and `make release`. CI_RUN_PLACEHOLDER It ends with
+and the hand-offs are left to `make signoff` and `make release`. CI (45
+steps) took about 36 minutes on a clean clone of `3943bb4` with an empty home
+folder, with a whole sign-off run and the respin's project checks running
+beside it (ci23: 45 passed, 0 failed); the later commits change records and
+documents only. It ends with
 a line `N passed, N failed`.
 
 Other targets:

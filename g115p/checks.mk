@@ -203,3 +203,13 @@ g115p-spare-check-bad: $(G115P_RUN)/8_eco.odb
 	grep -q '^spares: flops: FAIL' $(G115P)/spare_check/ungated.log
 	rm $(G115P)/spare_check/ungated.def
 	@echo "spare check: fails on a spare flop on the ungated clock"
+
+# SAMPLE PORT
+# The worst paths from smp_valid at global route, on the released placement, or on the second
+# one with G115P_SAMPLE_RUN=$(G115P_SECOND) after make g115p-second.
+G115P_SAMPLE_RUN ?= $(G115P)
+g115p-sample-port: $(G115P_SAMPLE_RUN)/flow/5_global_route.odb
+	(cd $(G115P_SAMPLE_RUN)/tree && KIT=$(KIT) RUN=$(abspath $(G115P_SAMPLE_RUN))/flow THREADS=$(THREADS) \
+	    $(PNR) $(abspath g115p/sample_port.tcl)) >$(G115P_SAMPLE_RUN)/flow/sample_port.rpt 2>&1 \
+	    || (tail -20 $(G115P_SAMPLE_RUN)/flow/sample_port.rpt; exit 1)
+	@grep -E '^u_sample_buffer|^smp_ready' $(G115P_SAMPLE_RUN)/flow/sample_port.rpt | sort -k5 -n | head -3

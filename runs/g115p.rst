@@ -334,9 +334,12 @@ zero:
      - 1,448
      - 0
 
-The sample port path: the entries' gates keep their clones and region as in
-the base; the worst ``smp_valid`` endpoint at global route is given with the
-sign-off below.
+The sample port path keeps the base's cure (the entries' gates cloned at
+their registers, the region in the west strip, the aim past the port budget):
+from ``smp_valid`` the worst endpoint at global route, on the stage's own
+estimate (``make g115p-sample-port``, with ``G115P_SAMPLE_RUN`` for the
+second placement), is an entry gate's enable at +65.6 ps on the released placement and
++58.8 ps on the second (the base: +53.5 and +34.6 ps).
 
 Sign-off
 --------
@@ -398,7 +401,8 @@ What failed or is open
   ps). ``make g115p-handoff`` fails on them; a root pad on an earlier tree is
   the next step.
 * Hold between registers at FF is +4.7 ps, not +6 ps.
-* The worst ``smp_valid`` endpoint was not measured on the released layout.
+* The ``smp_valid`` path was measured at global route on both placements
+  (+65.6 and +58.8 ps), not on the sign-off run's parasitics.
 * The release run of release 1.4, the respin's hand-off within ``make
   release``, and its release notes are not done.
 * The equivalence checker gives no answer on the whole tile against ECO 2's

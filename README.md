@@ -97,8 +97,6 @@ What is open of the respin, and so of release 1.4:
   `electrical`. A partial run marks the items open; a whole run with the
   list, which would end SIGNOFF OPEN, was not run.
 * Hold between registers at FF is +4.7 ps, under the +6 ps asked.
-* The worst `smp_valid` endpoint was not measured on the respin's two
-  placements.
 * `make signoff` over the six layouts was not run end to end (its respin
   parts were run one by one on the released layout), and the release run,
   the respin's hand-off within `make release` and the release notes of 1.4
@@ -120,7 +118,7 @@ from base-whole3 and eco2-power1, G115's from its power windows).
 | `scan_en` in `shift`, SS and FF | timed and met (base, ECO 2) | held, untimed | held, untimed | held, untimed | timed, met | timed, met | timed, met |
 | Port budgets | 430 ps streams, 380 ps bundles, 1.25 ns AHB-Lite | met | met | met | met | met | met |
 | `res_data` clock to output at SS, worst bit | as G115 (about 650 ps) | n/a | n/a | 626.1 ps | 644.6 ps | 644.6 ps | 612.4 ps on the hand-off netlist (ECO 2's by the same: 618.2 ps) |
-| `smp_valid` into the entry gates | margin on any placement | n/a | n/a | +32.3 ps | +73.3 ps; +34.6 ps at global route on a second placement | as the base | not measured |
+| `smp_valid` into the entry gates | margin on any placement | n/a | n/a | +32.3 ps | +73.3 ps; +34.6 ps at global route on a second placement | as the base | +65.6 and +58.8 ps at global route on two placements |
 | Core-clock skew, SS and FF | 60 ps at most | 24.9, 21.2 ps | 27.9, 21.4 ps | 29.4, 22.0 ps | 58.0, 32.0 ps | 58.0, 32.0 ps | 55.7, 46.7 ps |
 | SLVT share of instances | 35% at most | 12.0% | 11.9% | 15.7% | 12.0% | 12.0% | 9.6% |
 | Idle over full-load cell power | 15% at most | 11.1% | 11.0% | 11.4% | 13.4% | 13.4% | 9.8% |

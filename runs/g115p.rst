@@ -34,10 +34,11 @@ respin's settings.
        gates kept out of the root block, the root buffer beside the clock port
    * - ``5_global_route``
      - ``g115p/global_route.tcl``
-     - global route, repair, power recovery, the router's routability forecast
+     - global route, repair and the router's routability forecast
    * - ``6_route``, ``7_final``, ``8_eco``
      - release 1.0's detailed route and final stage, ``g115p/eco.tcl``
-     - as in the base, with 8 ps of hold margin in the ECO stage
+     - as in the base, with 8 ps of hold margin, and a clock buffer after a
+       leaf gate whose registers come well ahead of the others
 
 Figures below name their run. eco2-power1 is the two power windows of ECO 2's
 layout, rebuilt byte for byte from release 1.3 (DEF sha256
@@ -52,7 +53,8 @@ ECO 2's standard-cell power in eco2-power1 is 46.80 mW at full load and 6.25
 mW at idle (13.4%). The sign-off's leakage figure (4.51 and 4.60 mW) holds the
 macros' 4.13 mW; the cells leak 0.39 mW at full load and 0.47 mW at idle.
 G115's record said otherwise and is corrected (G115's cells leak 0.41 and 0.54
-mW in the two windows, read the same way on its layout rebuilt this run).
+mW in the two windows, read the same way on its layout, rebuilt from release
+1.2's files with the DEF of release13e).
 
 .. code-block:: text
 
@@ -197,9 +199,10 @@ macro_power_mw``).
      - 8.2%
      - 0
    * - g115p-power1 (released)
-     - attempt 2 with the root buffer at the port and 8 ps of ECO hold
-       margin, placement density 0.68
-     - 1,066
+     - attempt 2 with the root buffer at the port, 8 ps of ECO hold margin
+       and three early leaf gates buffered, placement density 0.68 (the
+       power windows of ``make g115p-checks``)
+     - 1,069
      - 44.34
      - 4.34
      - 9.8%
@@ -230,54 +233,53 @@ them. The goal stays open in ``signoff/pending`` with this figure.
 .. code-block:: text
 
    By cell class (mW)              ECO 2 load   idle    respin load   idle
-   clock buffers and inverters         9.641    3.311        7.603    2.265
+   clock buffers and inverters         9.641    3.311        7.603    2.266
    clock gates                         0.442    0.111        0.574    0.167
    flops                              14.258    2.283       13.544    1.648
    spare flops                         0.268    0.268        0.269    0.001
    hold buffers                        0.457    0.008        0.550    0.009
    repair and port buffers             3.949    0.127        4.132    0.130
    arithmetic                         15.233    0.100       15.093    0.082
-   other logic                         2.551    0.040        2.574    0.038
-   total                              46.802    6.251       44.339    4.341
+   other logic                         2.551    0.040        2.573    0.038
+   total                              46.802    6.251       44.338    4.342
 
 Clock tree and arrivals
 -----------------------
 
 The array balances its tree against ECO 2's clock insertion, so the
-respin's arrivals must lie within 10 ps of ECO 2's hand-off figures. The
-released layout's hand-off views, written as ECO 2's are (s68 in the table:
-the same DEF, sha256 ``93a6dd9178b1e156``, as ``build/g115p/flow/8_eco``),
-compared with ``g115p/compare_handoff.py``:
+respin's arrivals must lie within 10 ps of ECO 2's hand-off figures. ``make
+g115p-handoff`` writes the released layout's views as ECO 2's are written and
+compares them with ``g115p/compare_handoff.py`` (g115p-handoff1):
 
 .. code-block:: text
 
-   core_clk SS min / mean / max / budget ref   ECO 2 260.3 284.6 325.6 296.6   respin 247.1 291.8 320.6 303.8
-   core_clk TT                                 ECO 2 206.1 225.0 253.2 233.3   respin 200.6 233.0 259.7 241.4
-   core_clk FF                                 ECO 2 177.6 194.0 215.1 200.1   respin 177.4 202.3 229.3 208.5
+   core_clk SS min / mean / max / budget ref   ECO 2 260.3 284.6 325.6 296.6   respin 253.1 291.9 321.7 303.9
+   core_clk TT                                 ECO 2 206.1 225.0 253.2 233.3   respin 204.9 233.0 260.6 241.4
+   core_clk FF                                 ECO 2 177.6 194.0 215.1 200.1   respin 177.7 202.4 229.3 208.5
    fab_clk SS budget reference                 ECO 2  68.9                     respin  61.3
-   res_data SS latest / mean clock to output   ECO 2 618.2 572.1               respin 612.4 577.9
-   res_data FF earliest / mean                 ECO 2 262.0 291.6               respin 277.0 301.0
-   compare-handoff: FAIL 3 of 28 figures differ from ECO 2's by more than 10 ps
+   res_data SS latest / mean clock to output   ECO 2 618.2 572.1               respin 612.4 578.0
+   res_data FF earliest / mean                 ECO 2 262.0 291.6               respin 277.1 301.0
+   compare-handoff: FAIL 2 of 28 figures differ from ECO 2's by more than 10 ps
+   compare-pins: PASS 798 pins with 876 shapes equal in build/handoff_eco2/vdsp_tile.lef and build/handoff_g115p/vdsp_tile.lef
 
 The means and the budgets' references lie 7 to 8 ps late at every corner,
-within the tolerance. Three figures miss it: the earliest arrival at SS
-(-13.2 ps), the latest at FF (+14.2 ps, a result buffer entry's registers
-behind a root gate) and the earliest ``res_data`` clock to output at FF
-(+15.0 ps, later, so a top loses no hold by it). The leaner tree spreads the
-arrivals a little wider than ECO 2's at SS and FF. The tree builder put the
-root buffer 26 um from the port on a2, and the port's driving cell then
-added 9 ps to the budgets' reference; the respin's tree stage puts it
-beside the port, as on ECO 2 (reference 12.0 ps after the mean there, 11.6
-to 12.0 ps on the respin).
+within the tolerance. Two figures miss it: the latest arrival at FF (+14.2
+ps, a result buffer entry's registers behind a root gate) and the earliest
+``res_data`` clock to output at FF (+15.0 ps, later, so a top loses no hold
+by it). Before the ECO stage buffered the three early leaf gates, the
+earliest arrival at SS missed too (-13.2 ps). The tree builder put the root
+buffer 26 um from the port on a2, and the port's driving cell then added 9
+ps to the budgets' reference; the respin's tree stage puts it beside the
+port, as on ECO 2 (reference 12.0 ps after the mean there, 12.0 ps on the
+respin).
 
 The leaner tree's arrivals depend on the placement: the second placement
 (density 0.66) came 17 to 30 ps early at SS, and r8's placement 24 to 32 ps
 late. An early tree can be padded at the root; a late one cannot. A root
 pad sized on the routed layout's extracted arrivals, on a placement whose
-tree comes early, is the next step for the three missed figures; it was not
+tree comes early, is the next step for the two missed figures; it was not
 built in this run.
 
-Core-clock skew by the project's script: see the project checks below.
 
 The function and its proofs
 ---------------------------

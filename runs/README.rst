@@ -515,5 +515,29 @@ router's violation count, and area the die.
      - 59,261
      - ``g115p.rst``
 
+   * - g115p-whole1: whole sign-off of the respin with ``--record``
+     - ``b82d743``
+     - whole sign-off; SIGNOFF FAIL (26 passed; ``electrical`` failed on
+       three slew pins, the power goal open)
+     - +2.3
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 59,261
+     - ``g115p.rst``
+
+   * - g115p-whole2: whole sign-off of the respin with its pending list
+     - ``b82d743``
+     - whole sign-off; SIGNOFF OPEN (27 passed, ``record`` included; open:
+       ``electrical``, ``goals``)
+     - +2.3
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 59,261
+     - ``g115p.rst``
+
 ``signoff.csv`` holds the main figures of the last whole run of each
 configuration, written by the sign-off command with ``--record``.

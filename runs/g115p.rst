@@ -367,11 +367,13 @@ inner pin channel, which the ECO stage's route took 85 um round the crowded
 bottom of the east inner bank column; the flow's own repair had run before
 that route. A second repair round after the ECO route (tried on the same
 database) did not route its 13 nets to zero and is not kept. The slew pins
-are listed in ``signoff/pending`` with the power goal. On the same layout,
-``--only electrical,goals`` (g115p-open) marks the slew items open; its goals
-have no figures in a partial run and end in error there, while g115p-whole1
-had the power goal open. A whole run with both rows, which would end
-SIGNOFF OPEN, was not run.
+are listed in ``signoff/pending`` with the power goal. g115p-whole2, the
+same layout's whole run with the list, ends open:
+
+.. code-block:: text
+
+   SIGNOFF OPEN vdsp_tile_g115p (not signed off): 27 passed; open: electrical, goals;
+   not applicable: frozen, antenna, rebuilt, levels, faults
 
 The worst hold is +4.7 ps at FF, between two result buffer entry registers
 along scan chain 5, against the +6 ps that the plan asks between registers

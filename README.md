@@ -80,7 +80,7 @@ change, its module proofs and the locked bench at 8 and 4 lanes; idle power
 4.34 mW (target 5.62, ECO 2 6.25) and the idle ratio 9.8%; routing to zero
 on two placements; the spare check and map; skew 55.7 and 46.7 ps; the
 abstract equal to release 1.3's; every sign-off check but `electrical` and
-the power goal (g115p-whole1: 26 passed).
+the power goal (g115p-whole2: SIGNOFF OPEN, 27 passed, `record` included).
 
 What is open of the respin, and so of release 1.4:
 
@@ -94,8 +94,8 @@ What is open of the respin, and so of release 1.4:
 * Three pins at SS exceed the 320 ps slew limit (worst 466 ps) on one net
   that the ECO stage's route took round the bottom of the east inner bank
   column; listed in `signoff/pending` after g115p-whole1, which failed on
-  `electrical`. A partial run marks the items open; a whole run with the
-  list, which would end SIGNOFF OPEN, was not run.
+  `electrical`. g115p-whole2, the same layout's whole run with the list,
+  ends SIGNOFF OPEN (27 passed; open: `electrical`, `goals`).
 * Hold between registers at FF is +4.7 ps, under the +6 ps asked.
 * `make signoff` over the six layouts was not run end to end (its respin
   parts were run one by one on the released layout), and the release run,

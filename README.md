@@ -68,7 +68,7 @@ sample entries' read multiplexer is held in the west strip, which took the
 routing forecast from 35,000 to 48,000 violations down to about 6,000; the
 respin routes to zero on its released placement (density 0.68) and on a
 second one (0.66). Its layout is built by `make g115p` from commit `b82d743`
-(later commits change CI, records and documents); figures below are from
+(later commits change CI, check targets, records and documents); figures below are from
 g115p-whole1 and g115p-whole2 (its whole sign-off runs) and g115p-power1, and the record is
 [runs/g115p.rst](runs/g115p.rst).
 

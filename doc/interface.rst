@@ -14,6 +14,10 @@ This note describes the RTL frozen at commit ``75e16a0``.
 ``LANES`` is 8 in the built tile. The RTL also builds with 4 lanes, in which
 each issue slot takes two core cycles, so every cycle count in slots doubles
 and every result is the same. Port latencies in cycles are given for 8 lanes.
+With 4 lanes, a bundle accepted in cycle c issues in cycle c + 3 at the
+earliest, a readout bundle accepted in cycle c is offered on the result port
+in cycle c + 21, and a bank conflict costs one cycle for each losing access,
+as with 8 lanes.
 
 Ports
 -----
@@ -369,28 +373,35 @@ Ordering rules where requests meet
 * Write port 0 taken by a load and a sample pop in one cycle (a load to a row
   in slot t and a pop in slot t + 3): the sample is written and the load word
   is not. Write port 1 taken by a load and a readout in one cycle (a readout
-  in slot t and a load to a row in slot t + 4): the readout is written and
-  the load word is not. The sequencer's compiler must avoid both.
+  with ``rd_wr`` in slot t and a load to a row in slot t + 4): the readout is
+  written and the load word is not. The sequencer's compiler must avoid both.
 * Both write ports on one row in one cycle: write port 1 wins.
 * Both load paths into one lane operand register in one bundle: load path 1
   wins.
 * An AHB write of a descriptor or mode register is applied between two issue
   slots. Bundles that issue after it see the new value, and the others the
   old value. The slot at which this happens is not fixed.
+* An AHB write of a scalar register is also applied between two issue slots.
+  A scalar operation of slot t, SETBASE, SETSTRIDE and SETCOUNT included,
+  reads its sources and writes at the end of slot t, so it sees a write
+  applied between slots t and t + 1, and its own write of the same register
+  lands after it.
 
 Stalls
 ------
 
 A global stall freezes the whole core pipeline for a cycle. The stream
-buffers keep moving words at the ports during a stall. The tile stalls, one
-cycle ahead of the slot, when:
+buffers keep moving words at the ports during a stall. The tile stalls when:
 
-* no valid bundle is waiting to issue (a gap on the bundle port),
-* generators of one bundle collide on a bank, one cycle for each losing
-  access, summed over all banks, right after the bundle's slot,
-* a bundle pops the sample stream and the sample buffer holds no word for it,
-* a bundle pushes the result stream and the words held and in flight fill the
-  result buffer,
+* no valid bundle is waiting to issue as slot t (a gap on the bundle port),
+  ahead of slot t,
+* generators of a bundle of slot t collide on a bank, one cycle for each
+  losing access, summed over all banks, ahead of slot t + 2 (the banks are
+  accessed in slot t + 1),
+* a bundle of slot t pops the sample stream and the sample buffer holds no
+  word for it, ahead of slot t + 1,
+* a bundle of slot t pushes the result stream and the words held and in
+  flight fill the result buffer, ahead of slot t + 1,
 * a configuration access from the AHB is applied (one cycle).
 
 A gap on the bundle port is a stall, so relative timing survives gaps. The
@@ -399,8 +410,8 @@ the last results out: nine NOPs after the last readout are enough.
 
 The sample buffer holds 4 words and the result buffer 12, so a full-rate
 stream in either direction, one word a cycle, never stalls on its own buffer.
-The result buffer reserves an entry when a pushing bundle issues, so a word in
-flight always has room.
+The result buffer reserves an entry at the end of a pushing bundle's slot, so a
+word in flight always has room.
 
 AHB-Lite registers
 ------------------
@@ -468,17 +479,19 @@ beats, and ``hprot`` is ignored.
      - 0
      - bits 7:0, element e of a readout left its 16-bit range, added in
        release 1.1; bit 8 ``again``, an element clipped again before its bit
-       was cleared, added by ECO 2 (release 1.3, ``vdsp_tile_eco2``); the
-       bits above read 0
+       was cleared, added by ECO 2 (release 1.3, ``vdsp_tile_eco2``)
 
-Writes to read-only registers are ignored. Unmapped offsets, offsets that are
-not a multiple of 4 and ``hsize`` other than 2 get the ERROR response.
+Writes to read-only registers are ignored. Bits outside the named fields read
+0 and ignore writes. Unmapped offsets, offsets that are not a multiple of 4
+and ``hsize`` other than 2 get the ERROR response. An access that gets ERROR
+has no effect.
 
 Every register but ID sits in the core domain. An access to it crosses
 through a request and acknowledge handshake with two-flop synchronizers, and
 its data phase has wait states until the acknowledge returns. The data is
 held stable until then. A read returns the value at the issue slot where it
-was applied.
+was applied. An access applied among the stall cycles of one bundle may see
+any part of them in CONFLICTS.
 
 The ERROR response takes two cycles: ``hresp`` high with ``hreadyout`` low,
 then ``hresp`` high with ``hreadyout`` high.
@@ -524,7 +537,6 @@ Bit 8 follows the rules of bits 7:0:
 * A write clears it when bit 8 of the written value is 1, with the same slot
   boundary as bits 7:0. A set and a clear in one cycle leave it set.
 * It is reset to 0 by ``rst_n`` and is not affected by ``hresetn``.
-* Bits 31:9 read 0.
 
 For example, two readouts that clip element 5 with no clear between them
 leave SAT at 0x120. If software reads 0x020 after the first and writes it
@@ -548,11 +560,13 @@ Both resets are synchronous and active low.
 ``rst_n`` resets the core domain: the pipeline, both stream buffers, the
 bundle buffer, the generators, the scalar registers, the mode registers and
 the counters. Accumulators, operand registers, register-file rows and the bank
-contents are not reset. The core is in reset from the edge after ``rst_n`` is
-first sampled low. ``smp_ready``, ``bnd_ready`` and ``res_valid`` are low from
-the edge that first samples ``rst_n`` low until the second edge that samples
-it high. A word that moved at the edge that first sampled ``rst_n`` low is
-discarded with the rest of the pipeline.
+contents are not reset. Work of earlier slots that has not taken effect when
+the core enters reset may or may not take effect. The core is in reset from
+the edge after ``rst_n`` is first sampled low. ``smp_ready``, ``bnd_ready``
+and ``res_valid`` are low from the edge that first samples ``rst_n`` low until
+the second edge that samples it high, and ``smp_ready`` and ``bnd_ready`` are
+high from that edge. A word that moved at the edge that first sampled
+``rst_n`` low is discarded with the rest of the pipeline.
 
 While the core is in reset, an AHB access to a core-domain register gets
 ERROR. The fabric side learns of the core reset through a synchronized flag,

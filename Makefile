@@ -373,6 +373,8 @@ include g115s/g115s.mk
 include eco/eco2.mk
 include eco/eco2_layout.mk
 include g115s/handoff.mk
+include eco/eco3.mk
+include eco/eco3_layout.mk
 endif
 # The respin's rules are read where g115p/ is, since the grade's and the base's trees copy
 # this Makefile without it.

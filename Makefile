@@ -314,43 +314,27 @@ idle-power:
 	SIGNOFF=$(SIGNOFF) signoff/power_windows.sh $(TOP) ""
 
 # SIGN-OFF
-# Every stage of release 1.0, of ECO 1, of the speed grade G115, of the spare-cell base, of
-# ECO 2 and of the power-recovered respin from the checked-out files, the whole sign-off run
-# of each, then the project's own checks on the six layouts. ECO 2's stage reads the base's
-# layout, so the base comes first.
+# Release 1.4's layout from the checked-out files, its whole sign-off run, then the
+# project's own checks on it. The grade's layout is built too, since its hand-off abstract
+# is the reference of the pins.
 .PHONY: signoff release signoff-layouts
-# Six layouts, their whole sign-off runs and the hand-offs write about 42 GB, so the disk
-# is checked first.
+# The layouts, the sign-off run and the hand-offs write about 20 GB, so the disk is checked
+# first.
 .PHONY: signoff-space
 signoff-space:
-	CI_MIN_FREE_GB=48 bash .ci/free_space.sh
-# ECO 2's sign-off also reads the patched sources' design file and their synthesis.
-signoff-layouts: signoff-space final eco1 g115 g115s
-	$(MAKE) --no-print-directory eco2-layout
-	$(MAKE) --no-print-directory eco2-synth
-	$(MAKE) --no-print-directory g115p
+	CI_MIN_FREE_GB=24 bash .ci/free_space.sh
+signoff-layouts: signoff-space g115
+	$(MAKE) --no-print-directory eco3-src
+	$(MAKE) --no-print-directory g115r
 signoff: signoff-layouts
 	signoff/run_all.sh
 
-# A release run: the same with the release bars, then the hand-off views of both grades, the
-# ECO layout's at 1.05 GHz and the G115 layout's at 1.15 GHz, then ECO 2's views and the
-# base's GDS, netlist and spare map. The abstract of release 1.1 is compared with that of
-# release 1.0, the grade's with that of release 1.1, and ECO 2's and the base's with the
-# grade's.
+# A release run: the same with the release bars, then the grade's hand-off, whose abstract
+# is the pins' reference, and every view of release 1.4's.
 release: signoff-layouts
 	SIGNOFF_FLAGS=--release signoff/run_all.sh
-	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(ECO1)/8_eco1
-	rm -rf build/handoff_1.0
-	mkdir -p build/handoff_1.0
-	LAYOUT=$(RUN)/7_final CORNER=SS CORNERS=SS OUT=build/handoff_1.0 SPEF=build/handoff_1.0/vdsp_tile.spef \
-	    $(PNR) flow/handoff_parasitics.tcl >build/handoff_1.0/abstract.log 2>&1 || (tail -20 build/handoff_1.0/abstract.log; exit 1)
-	python3 flow/compare_pins.py --lef build/handoff_1.0/$(TOP).lef $(HANDOFF)/$(TOP).lef
 	$(MAKE) --no-print-directory g115-handoff
-	$(MAKE) --no-print-directory g115-flow-check G115_HANDOFF=$(G115_HANDOFF_DIR)
-	python3 flow/compare_pins.py --lef $(HANDOFF)/$(TOP).lef $(G115_HANDOFF_DIR)/$(TOP).lef
-	$(MAKE) --no-print-directory g115-result-port
-	$(MAKE) --no-print-directory eco2-handoff
-	$(MAKE) --no-print-directory g115s-handoff
+	$(MAKE) --no-print-directory g115r-handoff
 
 # CONTINUOUS INTEGRATION
 # Every step of a landing's check, with one summary line at the end.
@@ -374,7 +358,10 @@ include eco/eco2.mk
 include eco/eco2_layout.mk
 include g115s/handoff.mk
 include eco/eco3.mk
-include eco/eco3_layout.mk
+endif
+# Release 1.4's rules are read where g115r/ is, since its own copy of the project has none.
+ifneq ($(wildcard g115r/g115r.mk),)
+include g115r/g115r.mk
 endif
 # The respin's rules are read where g115p/ is, since the grade's and the base's trees copy
 # this Makefile without it.

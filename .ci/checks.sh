@@ -43,42 +43,15 @@ step free_space_bad_bound bash -c '! CI_MIN_FREE_GB=100000 bash .ci/free_space.s
 step kit make kit
 
 # SPEED GRADE G115 THROUGH DETAILED ROUTING
-# The grade runs beside the release 1.0 and ECO 1 steps and reports its steps when both are
-# done. Each flow keeps the eight threads of the release runs, since a layout repeats
-# exactly only at the same thread count.
+# The grade runs beside the other lanes and reports its steps when it is done. Each flow
+# keeps the eight threads of the release runs, since a layout repeats exactly only at the
+# same thread count. The spare-cell base and ECO 2's metal-only layout are routed by their
+# own targets only: release 1.4's layout, below, takes their function from the RTL.
 (
     passed=0
     failed=0
     failures=""
     step g115_scan make g115-scan THREADS=8
-
-    # SPARE-CELL BASE AND ECO 2
-    # The base starts from the grade's scan database, so it runs as a third make from here
-    # on, and ECO 2's metal-only stage follows on the base's routed layout.
-    (
-        passed=0
-        failed=0
-        failures=""
-        step g115s_layout make g115s THREADS=8
-        step g115s_spare_check make g115s-spare-check
-        step g115s_spare_check_bad make g115s-spare-check-bad
-        step g115s_flow_check make g115s-flow-check THREADS=8
-        step g115s_early signoff_step vdsp_tile_g115s build/ci/g115s_early --early build/g115s/flow/3_place.def -j 4 --out build/signoff/ci_g115s_early
-        step g115s_equivalence make g115s-equiv
-        step g115s_declone_bad make g115s-declone-bad
-        step eco2_model bash -c "make eco2-src && cd build/eco2/src && python3 -m unittest discover model && python3 model/make_cases.py --check"
-        step eco2_function signoff_step vdsp_tile_eco2 build/ci/eco2_function --only lock,design,bench -j 4 --out build/signoff/ci_eco2_function
-        step eco2_assertion_mutant make eco2-assertion-mutant
-        step eco2_layout make eco2-layout THREADS=8
-        step eco2_check make eco2-check
-        step eco2_compare make eco2-compare
-        step eco2_compare_bad make eco2-compare-bad
-        step eco2_early signoff_step vdsp_tile_eco2 build/ci/eco2_early --early build/eco2/layout/8_eco2.def -j 4 --out build/signoff/ci_eco2_early
-        step eco2_equivalence make eco2-equiv
-        echo "$passed $failed$failures" >build/ci/g115s.summary
-    ) >build/ci/g115s.out 2>&1 &
-    base=$!
-
     step g115_layout make g115 THREADS=8
     step g115_flow_check make g115-flow-check THREADS=8
     step g115_flow_check_bad_log make g115-flow-check-bad-log
@@ -86,21 +59,32 @@ step kit make kit
     step g115_early signoff_step vdsp_tile_g115 build/ci/g115_early --early build/g115/flow/3_place.def -j 4 --out build/signoff/ci_g115_early
     step g115_equivalence make g115-equiv
     step g115_buffer_proof make g115-buffer-proof
-
-    wait $base
-    cat build/ci/g115s.out
-    if read -r base_passed base_failed base_failures <build/ci/g115s.summary; then
-        passed=$((passed + base_passed))
-        failed=$((failed + base_failed))
-        failures="$failures${base_failures:+ $base_failures}"
-    else
-        failed=$((failed + 1))
-        failures="$failures g115s_summary"
-        echo "FAIL  g115s_summary (the base's steps left no summary)"
-    fi
     echo "$passed $failed$failures" >build/ci/g115.summary
 ) >build/ci/g115.out 2>&1 &
 grade=$!
+
+# RELEASE 1.4 FROM SYNTHESIS THROUGH DETAILED ROUTING
+# The base's flow on ECO 2's and ECO 3's RTL, in the copy of the project that g115r/g115r.mk
+# builds, with the base's checks and ECO 3's bench and its failing run on ECO 2's RTL.
+(
+    passed=0
+    failed=0
+    failures=""
+    step eco2_model bash -c "make eco2-src && cd build/eco2/src && python3 -m unittest discover model && python3 model/make_cases.py --check"
+    step eco2_assertion_mutant make eco2-assertion-mutant
+    step eco3_bench make eco3-bench
+    step eco3_bench_before make eco3-bench-before
+    step g115r_function signoff_step vdsp_tile_g115r build/ci/g115r_function --only lock,design,bench -j 4 --out build/signoff/ci_g115r_function
+    step g115r_layout make g115r THREADS=8
+    step g115r_spare_check make g115r-spare-check
+    step g115r_spare_check_bad make g115r-spare-check-bad
+    step g115r_flow_check make g115r-flow-check THREADS=8
+    step g115r_early signoff_step vdsp_tile_g115r build/ci/g115r_early --early build/g115r/tree/build/g115s/flow/3_place.def -j 4 --out build/signoff/ci_g115r_early
+    step g115r_equivalence make g115r-equiv
+    step g115r_declone_bad make g115r-declone-bad
+    echo "$passed $failed$failures" >build/ci/g115r.summary
+) >build/ci/g115r.out 2>&1 &
+release=$!
 
 # POWER-RECOVERED RESPIN FROM SYNTHESIS THROUGH DETAILED ROUTING
 # The respin has RTL of its own, so it runs as a lane of its own from synthesis, beside the
@@ -151,6 +135,19 @@ else
     failed=$((failed + 1))
     failures="$failures g115_summary"
     echo "FAIL  g115_summary (the grade's steps left no summary)"
+fi
+
+# RELEASE 1.4 RESULTS
+wait $release
+cat build/ci/g115r.out
+if read -r release_passed release_failed release_failures <build/ci/g115r.summary; then
+    passed=$((passed + release_passed))
+    failed=$((failed + release_failed))
+    failures="$failures${release_failures:+ $release_failures}"
+else
+    failed=$((failed + 1))
+    failures="$failures g115r_summary"
+    echo "FAIL  g115r_summary (release 1.4's steps left no summary)"
 fi
 
 # RESPIN RESULTS

@@ -196,7 +196,10 @@ g115s-flow-check: $(G115S_RUN)/8_eco.odb
 	done; exit $$status
 
 # PROJECT CHECKS ON THE BASE'S LAYOUT
-# The outline check reads the grade's floorplan, which the base shares.
+# The outline check reads the grade's floorplan, which the base shares. A copy of the project
+# that builds another layout with these rules empties G115S_POWER_WINDOWS and runs the power
+# windows of its own configuration itself.
+G115S_POWER_WINDOWS ?= $(TOP)_g115s g115s_
 g115s-checks: $(G115S_RUN)/8_eco.odb
 	@status=0; \
 	($(G115S_IN) DEF=$(G115_ABS)/1_floorplan.def $(OPENROAD) flow/check_outline.tcl) || status=1; \
@@ -210,7 +213,9 @@ g115s-checks: $(G115S_RUN)/8_eco.odb
 	python3 tests/scan/run_scan.py --netlist $(G115S_RUN)/8_eco.v --record $(G115S_RUN)/3_place.log \
 	    --work $(G115S)/scan || status=1; \
 	$(G115S_SPARE_CHECK) --def $(G115S_SPARE_DEF) || status=1; \
-	SIGNOFF=$(SIGNOFF) signoff/power_windows.sh $(TOP)_g115s g115s_ || status=1; \
+	if [ -n "$(G115S_POWER_WINDOWS)" ]; then \
+	    SIGNOFF=$(SIGNOFF) signoff/power_windows.sh $(G115S_POWER_WINDOWS) || status=1; \
+	else echo "g115s-checks: the power windows are run by the caller"; fi; \
 	exit $$status
 
 # Small copy of the base's picture for the README, drawn as the grade's is.

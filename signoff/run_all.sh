@@ -1,22 +1,18 @@
 #!/bin/bash
-# The whole sign-off run of release 1.0, of ECO 1, of the speed grade G115, of the spare-cell
-# base, of ECO 2 and of the respin, one at a time, then the project's own checks on the six
-# layouts; fails if any of them fails. SIGNOFF_FLAGS adds options to the runs, such as
-# --release.
+# The whole sign-off run of release 1.4's layout, then the project's own checks on it; fails
+# if any of them fails. SIGNOFF_FLAGS adds options to the run, such as --release. Releases 1.0
+# to 1.3 keep their configurations, and make builds their layouts with their own targets.
 #
-# The project checks run in three lanes side by side, each lane's targets one after the
-# other: release 1.0 and ECO 1; G115 and the base; ECO 2 and the respin. Every target writes only in its
-# layout's own folders and reads the built layouts, whose input hashes are written through
-# a temporary file of the writing process, so the lanes share no output. A lane runs the
-# power windows one after the other and the proofs at 4 threads each, so the three lanes'
-# long runs take 12 threads; the layout tool's short skew and floorplan runs keep THREADS,
-# so that every figure is made at the count it was recorded at. Each lane's output is kept
-# in build/signoff/lane_N.log and printed in lane order when all three have ended; a failed
-# target fails the run.
+# The project checks run in two lanes side by side, each lane's targets one after the other.
+# Every target writes only in its own folders and reads the built layout, so the lanes share
+# no output. The power windows run one after the other and the proofs at 4 threads each; the
+# layout tool's short skew and floorplan runs keep THREADS, so that every figure is made at
+# the count it was recorded at. Each lane's output is kept in build/signoff/lane_N.log and
+# printed in lane order when both have ended; a failed target fails the run.
 set -u
 cd "$(dirname "$0")/.."
 status=0
-for config in vdsp_tile vdsp_tile_eco1 vdsp_tile_g115 vdsp_tile_g115s vdsp_tile_eco2 vdsp_tile_g115p; do
+for config in vdsp_tile_g115r; do
     flags=${SIGNOFF_FLAGS:-}
     # A configuration with a row in signoff/pending is signed off without the release bars:
     # it can end OPEN, not PASS, and the other configurations' runs and hand-offs go on.
@@ -30,9 +26,8 @@ for config in vdsp_tile vdsp_tile_eco1 vdsp_tile_g115 vdsp_tile_g115s vdsp_tile_
 done
 
 lanes=(
-    "check skew slvt scan-sim xcheck idle-power eco1-checks eco1-equiv"
-    "g115-checks g115-flow-check g115-equiv g115-buffer-proof g115s-checks g115s-flow-check g115s-equiv g115s-declone-bad g115s-spare-check-bad"
-    "eco2-checks eco2-compare eco2-compare-bad eco2-equiv g115p-checks g115p-flow-check g115p-equiv g115p-equiv-eco2 g115p-rtl-changes-bad g115p-spare-check-bad"
+    "g115r-checks eco3-bench-before"
+    "g115r-flow-check g115r-equiv g115r-declone-bad g115r-spare-check-bad eco3-bench"
 )
 run_lane() {
     local lane_status=0 target

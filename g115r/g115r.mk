@@ -1,0 +1,72 @@
+# RELEASE 1.4 LAYOUT G115R
+# The spare-cell base's flow, stage for stage, on the grade's RTL with ECO 2's and ECO 3's
+# patches: SAT bit 8 and the register-file rows kept across a core reset, both in the RTL
+# and laid out from synthesis. The base's make rules run unchanged in a copy of the project,
+# which takes those patches after the grade's own, so that every script, setting and
+# constraint of the base is the one that built release 1.3.
+G115R = build/g115r
+G115R_TREE = $(G115R)/tree
+G115R_COPIED = Makefile rtl model tests tools flow eco g115 g115s constraints signoff design.json
+G115R_SOURCES = $(shell find $(G115R_COPIED) -type f -not -path '*/__pycache__/*' | sort)
+G115R_RTL_PATCH = g115/rtl.patch eco/eco2/rtl.patch eco/eco2/model.patch eco/eco2/tb.patch eco/eco3/rtl.patch \
+    eco/eco3/tb.patch
+G115R_MAKE = $(MAKE) --no-print-directory -C $(G115R_TREE) THREADS=$(THREADS) G115_RTL_PATCH="$(G115R_RTL_PATCH)"
+G115R_RUN = $(G115R_TREE)/build/g115s/flow
+G115R_SYNTH = $(G115R_TREE)/build/g115/flow
+
+.PHONY: g115r-tree g115r g115r-checks g115r-doc-picture g115r-handoff g115r-sample-port g115r-result-port
+
+# COPY OF THE PROJECT
+# The copy's build folder reads the project's kit, with its record, so that no rule there
+# builds the kit again.
+g115r-tree: $(G115R)/tree.done
+$(G115R)/tree.sha: g115r/g115r.mk $(G115R_SOURCES) doc/pins.rst FORCE
+	$(inputs_hash)
+$(G115R)/tree.done: $(G115R)/tree.sha $(KIT)/kit.tcl
+	rm -rf $(G115R_TREE)/[!b]* $(G115R_TREE)/build/kit $(G115R_TREE)/build/kit.sha
+	mkdir -p $(G115R_TREE)/doc $(G115R_TREE)/build
+	cp -r $(G115R_COPIED) $(G115R_TREE)/
+	cp doc/pins.rst $(G115R_TREE)/doc/
+	ln -s $(abspath $(KIT)) $(G115R_TREE)/build/kit
+	cp -p $(KIT).sha $(G115R_TREE)/build/kit.sha
+	cp $(G115R)/tree.sha $@
+
+# LAYOUT
+# Every stage of the grade up to the scan swap, then every stage of the base. The copy's
+# make keeps its own stage records, so a stage runs again only when its inputs change.
+g115r: $(G115R)/tree.done
+	$(G115R_MAKE) g115s
+
+# PROJECT CHECKS
+# The base's own checks on this layout, each run by the copy's make: spare cells and their
+# bad layouts, the flow check, equivalence with the folding of cloned gates and its bad
+# netlist, and outline, floorplan, skew, SLVT share, scan shift and spares. The power
+# windows are this layout's configuration's, run from here.
+G115R_PASSED = spare-check spare-check-bad flow-check equiv declone-bad paths
+.PHONY: $(addprefix g115r-,$(G115R_PASSED))
+$(addprefix g115r-,$(G115R_PASSED)): g115r-%: $(G115R)/tree.done
+	$(G115R_MAKE) g115s-$*
+g115r-checks: $(G115R)/tree.done
+	$(G115R_MAKE) g115s-checks G115S_POWER_WINDOWS=
+	SIGNOFF=$(SIGNOFF) signoff/power_windows.sh $(TOP)_g115r g115r_
+
+# Setup from smp_valid and clock to output of res_data at SS, on the parasitics of the whole
+# sign-off run of this layout.
+g115r-sample-port g115r-result-port: $(G115R)/tree.done
+	$(G115R_MAKE) $(patsubst g115r-%,g115s-%,$@) SAMPLE_RUN=$(abspath build/signoff/$(TOP)_g115r)
+
+# HAND-OFF
+# Every view of release 1.3's hand-off, written from this layout with the base's settings,
+# and the abstract's pins against release 1.2's.
+G115R_HANDOFF_DIR ?= build/handoff_g115r
+g115r-handoff: THREADS = 4
+g115r-handoff: $(G115R)/tree.done
+	$(call require_files,$(RELEASE12_LEF),make g115-handoff writes it)
+	$(MAKE) --no-print-directory g115s-handoff-views G115S_VIEWS_LAYOUT=$(G115R_RUN)/8_eco \
+	    G115S_VIEWS_DIR=$(G115R_HANDOFF_DIR)
+	python3 flow/compare_pins.py --lef $(RELEASE12_LEF) $(G115R_HANDOFF_DIR)/$(TOP).lef
+
+# Small copy of the layout's picture for the README.
+g115r-doc-picture: $(G115R)/tree.done
+	$(G115R_MAKE) g115s-doc-picture
+	cp $(G115R_TREE)/doc/layout_g115s.png doc/layout_g115r.png

@@ -2,8 +2,10 @@
 # The spare-cell base's flow, stage for stage, on the grade's RTL with ECO 2's and ECO 3's
 # patches: SAT bit 8 and the register-file rows kept across a core reset, both in the RTL
 # and laid out from synthesis. The base's make rules run unchanged in a copy of the project,
-# which takes those patches after the grade's own, so that every script, setting and
-# constraint of the base is the one that built release 1.3.
+# which takes those patches after the grade's own. Every script, setting and constraint is
+# the one that built release 1.3 but for one change to the ECO stage (g115r/eco.patch): slew
+# is repaired again on the routed wires, since legalization left a hold buffer on a long wire
+# past the slow corner's limit in the first layout.
 G115R = build/g115r
 G115R_TREE = $(G115R)/tree
 G115R_COPIED = Makefile rtl model tests tools flow eco g115 g115s constraints signoff design.json
@@ -20,12 +22,13 @@ G115R_SYNTH = $(G115R_TREE)/build/g115/flow
 # The copy's build folder reads the project's kit, with its record, so that no rule there
 # builds the kit again.
 g115r-tree: $(G115R)/tree.done
-$(G115R)/tree.sha: g115r/g115r.mk $(G115R_SOURCES) doc/pins.rst FORCE
+$(G115R)/tree.sha: g115r/g115r.mk g115r/eco.patch $(G115R_SOURCES) doc/pins.rst FORCE
 	$(inputs_hash)
 $(G115R)/tree.done: $(G115R)/tree.sha $(KIT)/kit.tcl
 	rm -rf $(G115R_TREE)/[!b]* $(G115R_TREE)/build/kit $(G115R_TREE)/build/kit.sha
 	mkdir -p $(G115R_TREE)/doc $(G115R_TREE)/build
 	cp -r $(G115R_COPIED) $(G115R_TREE)/
+	patch -p1 -s -d $(G115R_TREE) <g115r/eco.patch
 	cp doc/pins.rst $(G115R_TREE)/doc/
 	ln -s $(abspath $(KIT)) $(G115R_TREE)/build/kit
 	cp -p $(KIT).sha $(G115R_TREE)/build/kit.sha

@@ -16,7 +16,8 @@ G115R_MAKE = $(MAKE) --no-print-directory -C $(G115R_TREE) THREADS=$(THREADS) G1
 G115R_RUN = $(G115R_TREE)/build/g115s/flow
 G115R_SYNTH = $(G115R_TREE)/build/g115/flow
 
-.PHONY: g115r-tree g115r g115r-checks g115r-doc-picture g115r-handoff g115r-sample-port g115r-result-port
+.PHONY: g115r-tree g115r g115r-checks g115r-doc-picture g115r-handoff g115r-sample-port g115r-result-port \
+    g115r-spare-map
 
 # COPY OF THE PROJECT
 # The copy's build folder reads the project's kit, with its record, so that no rule there
@@ -58,16 +59,27 @@ g115r-checks: $(G115R)/tree.done
 g115r-sample-port g115r-result-port: $(G115R)/tree.done
 	$(G115R_MAKE) $(patsubst g115r-%,g115s-%,$@) SAMPLE_RUN=$(abspath build/signoff/$(TOP)_g115r)
 
+# SPARE MAP
+# Every spare cell of this layout, written by the base's script. The committed map must be
+# the one of this layout; only the name of the DEF that it was read from may differ.
+g115r-spare-map: $(G115R)/tree.done
+	python3 g115s/spare_map.py --def $(G115R_RUN)/8_eco.def --kit $(KIT) --out g115r/spare_map.csv
+
 # HAND-OFF
-# Every view of release 1.3's hand-off, written from this layout with the base's settings,
-# and the abstract's pins against release 1.2's.
+# Every view of ECO 2's hand-off, written from this layout with the base's settings, the
+# abstract's pins against release 1.2's, and the spare map.
 G115R_HANDOFF_DIR ?= build/handoff_g115r
 g115r-handoff: THREADS = 4
-g115r-handoff: $(G115R)/tree.done
+g115r-handoff: $(G115R)/tree.done g115r/spare_map.csv g115s/spare_map.py
 	$(call require_files,$(RELEASE12_LEF),make g115-handoff writes it)
 	$(MAKE) --no-print-directory g115s-handoff-views G115S_VIEWS_LAYOUT=$(G115R_RUN)/8_eco \
 	    G115S_VIEWS_DIR=$(G115R_HANDOFF_DIR)
 	python3 flow/compare_pins.py --lef $(RELEASE12_LEF) $(G115R_HANDOFF_DIR)/$(TOP).lef
+	python3 g115s/spare_map.py --def $(G115R_RUN)/8_eco.def --kit $(KIT) --out $(G115R_HANDOFF_DIR)/work/spare_map.csv
+	@diff <(sed '1s/ from [^ ]* / /' g115r/spare_map.csv) <(sed '1s/ from [^ ]* / /' $(G115R_HANDOFF_DIR)/work/spare_map.csv) \
+	    >/dev/null || { echo "g115r-handoff: FAIL g115r/spare_map.csv is not the map of this layout; make g115r-spare-map"; \
+	    exit 1; }
+	cp g115r/spare_map.csv $(G115R_HANDOFF_DIR)/
 
 # Small copy of the layout's picture for the README.
 g115r-doc-picture: $(G115R)/tree.done

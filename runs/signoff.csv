@@ -110,6 +110,28 @@ vdsp_tile_g115p,setup_slack_ns,0.002296
 vdsp_tile_g115p,synth_cells,78540
 vdsp_tile_g115p,timed_endpoints,98911
 vdsp_tile_g115p,wire_length_um,1.23694e+06
+vdsp_tile_g115r,bench_cycles,633
+vdsp_tile_g115r,bench_idle_end_ns,1302
+vdsp_tile_g115r,bench_idle_start_ns,868
+vdsp_tile_g115r,bench_lanes,8
+vdsp_tile_g115r,bench_load_end_ns,751
+vdsp_tile_g115r,bench_load_start_ns,312
+vdsp_tile_g115r,bench_mvp_cycles,8
+vdsp_tile_g115r,bench_vload_latency,4
+vdsp_tile_g115r,cell_area_um2,16540.9
+vdsp_tile_g115r,core_area_um2,57158.7
+vdsp_tile_g115r,die_area_um2,59261.1
+vdsp_tile_g115r,excepted_endpoints,40808
+vdsp_tile_g115r,exceptions,9
+vdsp_tile_g115r,hold_slack_ns,0.005074
+vdsp_tile_g115r,lane_mac_cycles_ratio,1
+vdsp_tile_g115r,max_delays_ns,10.869
+vdsp_tile_g115r,period_ns,0.869
+vdsp_tile_g115r,power_mw,151.995
+vdsp_tile_g115r,setup_slack_ns,0.013788
+vdsp_tile_g115r,synth_cells,80044
+vdsp_tile_g115r,timed_endpoints,98824
+vdsp_tile_g115r,wire_length_um,1.26298e+06
 vdsp_tile_g115s,bench_cycles,633
 vdsp_tile_g115s,bench_idle_end_ns,1302
 vdsp_tile_g115s,bench_idle_start_ns,868

@@ -13,6 +13,7 @@ to B-3 are weaknesses of the release 1.1 bench found while the grade was
 built; the bench is locked, so each is covered outside it. The plan of the
 spare-cell base and ECO 2 (release 1.3) was reviewed the same way and gave
 M1-1 to M1-5, and the plan of the power-recovered respin gave P1-1 to P1-5.
+R4-1 is a fault of the released RTL, mended in release 1.4.
 The last column names
 the bench run (``+test=NAME`` of the testbench), kernel case (``tests/cases``)
 or layout run that covers each row. The ECO's bench run ``saturation`` is
@@ -396,5 +397,17 @@ part of the bench patch in ``eco/eco1``.
      - A listed miss in ``signoff/pending`` lets the respin end SIGNOFF OPEN
        without the release bars (``signoff/run_all.sh``), and the other
        configurations' runs and hand-offs go on.
-     - ``make signoff`` with the respin's pending row; the release run
-       (release 1.4, still open)
+     - g115p-whole2, the respin's whole run with its pending row (SIGNOFF
+       OPEN); the respin is not released, so no release run covers it
+   * - R4-1
+     - A core reset writes every register-file row: each row's gate takes
+       the reset into its enable while the row groups' root gates are held
+       open, so the rows load load path 0's crossbar word, which the
+       interface note's Resets section forbids.
+     - serious
+     - The rows' gates open for a write alone (ECO 3's RTL patch); the root
+       gates and the buffers' gates stay forced open in reset. Release 1.4 is
+       laid out from that RTL.
+     - ``resets`` with ECO 3's bench patch (eight rows written, ``rst_n`` low
+       for 16 cycles, every row read back) at 8 and 4 lanes;
+       ``make eco3-bench-before`` fails it on ECO 2's RTL at both sizes

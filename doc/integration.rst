@@ -676,13 +676,84 @@ counts for each macro at 1.05 GHz (*Gilthead-VDSP tile plan*, Power), so it bare
 at idle although the chip enables are low then. The SRAM paths inside the tile are timed on
 the same view with a 10% derate, so their slack is an estimate too.
 
+Release 1.4
+-----------
+
+Release 1.4 is the layout that the array takes, ``vdsp_tile_g115r``: ECO 2's
+function and ECO 3's change in the RTL, laid out from synthesis at 869 ps by
+the base's flow, in the outline and with the pins, grid, spare clusters and
+constraints of release 1.3. ``make g115r-handoff`` writes every view of ECO
+2's hand-off from it into ``build/handoff_g115r`` under the same names, with
+the base's constraints, compares the abstract's pins with release 1.2's shape
+by shape, and adds the layout's spare map (``g115r/spare_map.csv``, written by
+``make g115r-spare-map``).
+
+* A core reset keeps the register-file rows, as the interface note's Resets
+  section and the Resets table above say. Releases 1.0 to 1.3 write load
+  path 0's word into every row in each reset cycle, so software on them
+  loads the rows again after a core reset; on release 1.4 it need not.
+* Every mask is new, so the array takes the GDS, netlist, timing models,
+  parasitics and clock insertion delays of release 1.4 together. The
+  floorplan, grid, pins and budgets do not change.
+* The spare map has the base's 93 clusters in the same places, every spare
+  free: SAT bit 8 is synthesized, so no spare is used. Its nets differ from
+  the base's map, since the spare flops sit in this layout's chains. A later
+  metal-only change on release 1.4 follows The next metal-only ECO below on
+  ``build/g115r/tree/build/g115s/flow/8_eco``. The metal-only attempt of ECO 3
+  (*Release 1.4 layout G115R*) showed the limit of that stage: a pin moved
+  off a net whose own wires cross the cell is shut in by them and by its
+  neighbours while every other net is held, and taking those wires left
+  faults up to M6.
+
+Against ECO 2's hand-off (``g115p/compare_handoff.py --reference
+build/handoff_eco2 --respin build/handoff_g115r``, on the views of ``make
+eco2-handoff`` and ``make g115r-handoff``), the fabric clock and the pins are
+unchanged and the core clock arrives earlier. The array's own tree and its hold checks on
+``res_data`` must be balanced against release 1.4's figures, not ECO 2's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - ECO 2
+     - Release 1.4
+     - Change
+   * - ``core_clk`` insertion at SS, min, mean and max
+     - 260.3, 284.6, 325.6
+     - 239.6, 259.0, 287.9
+     - -20.7, -25.6, -37.7
+   * - ``core_clk`` insertion at TT, min, mean and max
+     - 206.1, 225.0, 253.2
+     - 188.4, 204.0, 224.3
+     - -17.7, -21.0, -28.9
+   * - ``core_clk`` insertion at FF, min, mean and max
+     - 177.6, 194.0, 215.1
+     - 159.2, 175.2, 194.1
+     - -18.4, -18.8, -21.0
+   * - Budgets' reference at SS, TT and FF
+     - 296.6, 233.3, 200.1
+     - 271.1, 212.4, 181.4
+     - -25.5, -20.9, -18.7
+   * - ``fab_clk`` insertion, mean at SS, TT and FF
+     - 44.2, 35.6, 31.3
+     - 44.0, 35.6, 31.3
+     - within 0.2
+   * - ``res_data`` clock to output, SS latest and FF earliest
+     - 618.2, 262.0
+     - 594.3, 244.9
+     - -23.9, -17.1
+
+The earliest ``res_data`` output at FF comes 17.1 ps sooner, which a
+receiver's hold check at the top sees directly; the latest at SS is 23.9 ps
+sooner, which gives the receiver's setup that much more.
+
 Release 1.3
 -----------
 
 Release 1.3 has two layouts at 869 ps, in the outline and with the pins of
 release 1.2. The spare-cell base ``vdsp_tile_g115s`` is the G115 function
 with spare-cell clusters in its base layers, and ECO 2 ``vdsp_tile_eco2`` adds
-SAT bit 8 to it in metal alone. The array takes ECO 2. The base's hand-off
+SAT bit 8 to it in metal alone. Release 1.4 replaces ECO 2 for the array. The base's hand-off
 has no timing views, since it is the base layers' record, not a block to
 place.
 
@@ -950,15 +1021,16 @@ netlist with the SPEF at SS and FF, as in release 1.2. The comparison of the
 shift models with the functional models (0.07 ps, 45 ps and 0.24 ps in the
 Hand-off views section) was not repeated for release 1.3.
 
-The power-recovered respin (release 1.4, in preparation)
---------------------------------------------------------
+The power-recovered respin (not released)
+-----------------------------------------
 
-``vdsp_tile_g115p`` is ECO 2's function synthesized from RTL for the array's
-next base, in release 1.3's outline and with its pins, grid and spare
-clusters, so a top that placed ECO 2 takes it with no change to its
-floorplan, grid or constraints. It is not signed off: its standard-cell power
-at full load misses the locked goal, and two of its hand-off figures lie
-more than 10 ps from ECO 2's (below). Its views are written by ``make
+``vdsp_tile_g115p`` is ECO 2's function synthesized from RTL, in release
+1.3's outline and with its pins, grid and spare clusters, so a top that
+placed ECO 2 could take it with no change to its floorplan, grid or
+constraints. It is not released and not signed off: its standard-cell power
+at full load misses the locked goal, two of its hand-off figures lie more
+than 10 ps from ECO 2's (below), and its RTL keeps the register-file rows'
+fault that release 1.4 mends. Its views are written by ``make
 g115p-handoff`` into ``build/handoff_g115p`` under the names of ECO 2's,
 with the base's spare map.
 

@@ -560,8 +560,10 @@ Both resets are synchronous and active low.
 ``rst_n`` resets the core domain: the pipeline, both stream buffers, the
 bundle buffer, the generators, the scalar registers, the mode registers and
 the counters. Accumulators, operand registers, register-file rows and the bank
-contents are not reset. Work of earlier slots that has not taken effect when
-the core enters reset may or may not take effect. The core is in reset from
+contents are not reset (releases 1.0 to 1.3 break this for the rows: in each
+cycle of a core reset they write load path 0's word into every row). Work of
+earlier slots that has not taken effect when the core enters reset may or may
+not take effect. The core is in reset from
 the edge after ``rst_n`` is first sampled low. ``smp_ready``, ``bnd_ready``
 and ``res_valid`` are low from the edge that first samples ``rst_n`` low until
 the second edge that samples it high, and ``smp_ready`` and ``bnd_ready`` are

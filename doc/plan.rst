@@ -164,8 +164,12 @@ Clocks and resets
   one per register-file row group and one for the control. Each drives its own
   balanced subtree. The enable flops sit beside the gates, are clocked from an
   ungated branch padded to leaf depth, and reset to open.
-* Every gate is forced open while its domain's reset is asserted and while
-  ``scan_en`` is high.
+* Every root gate, and every leaf gate of state that ``rst_n`` clears (the
+  stream and bundle buffers), is forced open while its domain's reset is
+  asserted. The gates of state that the reset keeps (accumulators, operand
+  registers and register-file rows) open only for a write, so a core reset
+  never writes them (release 1.4; releases 1.0 to 1.3 also open the rows'
+  gates in reset). Every gate is open while ``scan_en`` is high.
 * The core-clock skew limit of 60 ps covers every core-clock sink: each
   register and each SRAM clock pin, 18,087 in all. ``make skew`` measures
   skew in each mode at SS and FF as the spread of the arrivals at one

@@ -1,6 +1,51 @@
 Gilthead-VDSP tile release notes
 ================================
 
+Release 1.4
+-----------
+
+Release 1.4 is the array's tile with the register-file rows kept across a
+core reset. ``vdsp_tile_g115r`` carries ECO 2's function (SAT bit 8) and ECO
+3's change, both in the RTL, laid out again from synthesis at 869 ps with the
+spare-cell base's flow, outline, pins, grid and spare clusters. It replaces
+ECO 2 for the array. Its implementation is recorded in *Release 1.4 layout
+G115R*.
+
+Changes from release 1.3:
+
+* A core reset no longer writes the register-file rows. Up to release 1.3
+  every row took load path 0's crossbar word in each reset cycle, against
+  *Gilthead-VDSP tile interface*, Resets, which keeps them. Accumulators,
+  operand registers and bank contents were kept before and are kept now.
+  Releases 1.0, 1.1, 1.2 and 1.3 (``vdsp_tile``, ``vdsp_tile_eco1``,
+  ``vdsp_tile_g115``, ``vdsp_tile_g115s`` and ``vdsp_tile_eco2``) keep the
+  fault: software on them must load every row again after a core reset.
+* SAT bit 8 is part of the synthesized RTL, no longer a metal change, so the
+  layout has no used spare cell; its 93 clusters and 1,488 spare cells are
+  all free for a later metal-only change.
+* Every mask is new. The outline, the pins (the abstract equals release
+  1.2's, shape for shape), the grid and the budgets are release 1.3's, so a
+  top that placed ECO 2 takes release 1.4 without a change to its floorplan,
+  grid or constraints. The timing views, clock insertion delays and
+  parasitics are this layout's own.
+* The ECO stage has one more round: slew is repaired on the routed wires
+  after the hold padding, which in the first layout had left a hold buffer
+  on a long wire past the slow corner's limit.
+
+Release 1.4's figures, from its whole sign-off run g115r-whole2 (SIGNOFF PASS,
+28 passed) and its project checks: setup +13.8 ps at SS, hold +5.1 ps at FF,
+skew 37.0 and 27.7 ps, SLVT 8.9%, IR drop 0.99%, standard-cell power 45.79
+mW at full load and 6.06 mW at idle (13.2%), ``res_data`` clock to output at
+SS 618.4 ps, ``smp_valid`` into the entry gates +90.1 ps, coverage 100% and
+98.0%, every mutant caught, 0 router and DRC violations.
+
+Weak points of release 1.4 beyond those of release 1.3:
+
+* Setup at SS is +13.8 ps, against +24.5 ps on ECO 2's layout.
+* The core clock arrives 19 to 26 ps earlier than on ECO 2's layout (means at
+  SS, TT and FF), so a top balanced to ECO 2 must be balanced again
+  (*Gilthead-VDSP tile integration notes*, Release 1.4).
+
 Release 1.3
 -----------
 
@@ -10,7 +55,7 @@ spare-cell base ``vdsp_tile_g115s`` is the G115 grade (869 ps) implemented
 again with spare-cell clusters in its base layers. ECO 2 ``vdsp_tile_eco2``
 adds SAT bit 8 (``again``) to it with spare cells and metal and via layers up
 to M4 only, so every cell, fill cell and tap keeps its place and every mask
-from V4 up is the base's. The array takes ECO 2. The implementation is
+from V4 up is the base's. Release 1.4 replaces ECO 2 for the array. The implementation is
 recorded in *Spare-cell base G115S* and *ECO 2: SAT.again, metal only*, and
 the release runs in *Release 1.3 runs (release13a to release13e)*.
 The release run, release13e, is one uninterrupted ``make release`` on a

@@ -539,5 +539,61 @@ router's violation count, and area the die.
      - 59,261
      - ``g115p.rst``
 
+   * - ECO 3 metal-only attempt on ECO 2's layout, four passes
+     - ``961fbed``
+     - scratch routing of the moved pins; no way into several pins, then 18
+       to 28 new router violations (M2 to M6)
+     - +76.4 or more at the row gates (placement estimate)
+     - n/a
+     - n/a
+     - n/a
+     - 18 to 28 new
+     - 59,261
+     - ``g115r.rst``
+
+   * - release 1.4 layout, first (the base's flow on ECO 3's RTL)
+     - ``68b4af5``
+     - ECO stage
+     - +6.9 (flow)
+     - 0
+     - +5.7 (flow)
+     - 0
+     - 0
+     - 59,261
+     - ``g115r.rst``
+
+   * - g115r-whole1: whole sign-off of the first layout, stopped after ``rtl``
+     - ``68b4af5``
+     - sign-off; ``electrical`` failed on two slew pins at SS (351 ps)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 59,261
+     - ``g115r.rst``
+
+   * - release 1.4 layout with the slew round
+     - ``f2ee2f7``
+     - ECO stage
+     - +6.9 (flow)
+     - 0
+     - +5.7 (flow)
+     - 0
+     - 0
+     - 59,261
+     - ``g115r.rst``
+
+   * - g115r-whole2: whole sign-off of release 1.4 with ``--record``
+     - ``f2ee2f7``
+     - whole sign-off; SIGNOFF PASS (28 passed, record written)
+     - +13.8
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 59,261
+     - ``g115r.rst``
+
 ``signoff.csv`` holds the main figures of the last whole run of each
 configuration, written by the sign-off command with ``--record``.

@@ -407,7 +407,8 @@ What failed or is open
 * Hold between registers at FF is +4.7 ps, not +6 ps.
 * The ``smp_valid`` path was measured at global route on both placements
   (+65.6 and +58.8 ps), not on the sign-off run's parasitics.
-* The release run of release 1.4, the respin's hand-off within ``make
-  release``, and its release notes are not done.
+* The respin is not released: no release run, hand-off within ``make
+  release`` or release notes were made, and its RTL keeps the register-file
+  rows' fault that release 1.4 mends (*Release 1.4 layout G115R*).
 * The equivalence checker gives no answer on the whole tile against ECO 2's
   RTL; the module proofs and the file check stand in for it.

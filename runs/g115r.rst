@@ -58,8 +58,9 @@ of setup left at every gate's enable on placement estimates. The layout did
 not close:
 
 * With every other net held, the router found no way into the moved A pins
-  of two or three AO331 cells in each attempt, since the reset net's own M2
-  wire and three held neighbours cover every track over them.
+  of two or three AO331 cells in each attempt. Over those pins the reset
+  net's own M2 wire and three held neighbours' wires leave one M2 track at
+  most.
 * Taking the reset net's wiring in those cells and releasing the 109 to 164
   nets near the moved pins got them routed, but the router's check then found
   18 to 28 new violations: end-of-line spacing between the released nets and
@@ -75,8 +76,8 @@ Stages
 ------
 
 Figures are the flow's own (``build/g115r/tree/build/g115s/flow/*.rpt``), at
-8 threads, against the base's from release 1.3's scripts (rebuilt this
-session with the DEF of release13e, ``fec340dda4f10e83``).
+8 threads, against the base's from release 1.3's scripts (rebuilt at
+``7c70970`` with the DEF of release13e, ``fec340dda4f10e83``).
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,10 @@ core reset. ``vdsp_tile_g115r`` carries ECO 2's function (SAT bit 8) and ECO
 3's change, both in the RTL, laid out again from synthesis at 869 ps with the
 spare-cell base's flow, outline, pins, grid and spare clusters. It replaces
 ECO 2 for the array. Its implementation is recorded in *Release 1.4 layout
-G115R*.
+G115R*, and the release run in *Release 1.4 run (release14a)*: one
+uninterrupted ``make release`` on a clean clone of ``eedf0e1``, exit 0, which
+rebuilt the layout byte for byte, signed it off with ``--release`` and passed
+every project check and hand-off step.
 
 Changes from release 1.3:
 

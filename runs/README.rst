@@ -595,5 +595,16 @@ router's violation count, and area the die.
      - 59,261
      - ``g115r.rst``
 
+   * - release14a: ``make release`` of release 1.4 on a clean clone
+     - ``eedf0e1``
+     - release run, exit 0; SIGNOFF PASS with ``--release`` (28 passed)
+     - +13.8
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 59,261
+     - ``release.rst``
+
 ``signoff.csv`` holds the main figures of the last whole run of each
 configuration, written by the sign-off command with ``--record``.

@@ -1,3 +1,31 @@
+Release 1.4 run (release14a)
+============================
+
+release14a is the release run of release 1.4: one uninterrupted ``make
+release`` on a clean clone of ``eedf0e1`` with an empty home folder and 8
+threads, which ended with exit 0 after 1 h 32 min (wall clock). The clone sat
+apart from the locked limits' copy, so ``lock`` was not applicable there; the
+working tree's runs pass it (``signoff lock``: LOCK PASS).
+
+* It rebuilt the G115 grade's layout and release 1.4's byte for byte (DEF
+  sha256 ``63903050df725bb2`` and ``d1488326e518e6a3``).
+* The whole sign-off of ``vdsp_tile_g115r`` with ``--release``:
+
+  .. code-block:: text
+
+     PASS  record       24 of 24 items passed, 0 s
+     SIGNOFF PASS vdsp_tile_g115r: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+* Both lanes of project checks passed with the recorded figures: skew 37.0
+  and 27.7 ps, SLVT 8.9%, scan shift through all 16 chains, the spare check
+  and its two bad layouts, the flow check, the folded proof (EQUIVALENT, exit
+  0) and its bad netlist, ``idle-power: cell power 6.063 mW idle, 45.792 mW
+  at full load, ratio 13.2%``, ECO 3's bench at 8 and 4 lanes and its failing
+  run on ECO 2's RTL.
+* The grade's hand-off and release 1.4's passed every step; release 1.4's
+  abstract has 798 pins with 876 shapes equal to release 1.2's, and its spare
+  map equals the committed one.
+
 Release 1.3 runs (release13a to release13e)
 ===========================================
 

@@ -55,7 +55,7 @@ and for the respin below. ECO 3's bench case fails on ECO 2's RTL at 8 and 4
 lanes (`make eco3-bench-before`) and passes on release 1.4's (`make
 eco3-bench`).
 
-The release run of release 1.4 (`make release` on a clean clone) has not been run yet.
+The release run of release 1.4 is release14a: one uninterrupted `make release` on a clean clone of `eedf0e1` with an empty home folder and 8 threads, exit 0 in 1 h 32 min. It rebuilt the G115 grade's layout and release 1.4's byte for byte, gave SIGNOFF PASS with `--release` (28 passed, `record` included), passed both lanes of project checks with the figures below, and passed every hand-off step ([runs/release.rst](runs/release.rst)).
 
 **Releases 1.0 to 1.3.** Their files, configurations and targets stay in the
 tree, outside `make signoff`, `make release` and CI, which build release 1.4
@@ -236,7 +236,7 @@ and the proof of the final netlist. Release 1.0's, ECO 1's, the base's and
 ECO 2's layouts are not built by CI, nor by `make signoff` and `make
 release`; their own targets build them (Releases 1.0 to 1.3 above). The rest
 of release 1.4's sign-off, its project checks and its hand-off are left to
-`make signoff` and `make release`. CI with the release 1.4 lane has not yet been run end to end on a clean clone. It ends with a line `N passed, N
+`make signoff` and `make release`. CI (41 steps) took about 20 minutes on a clean clone of `b266459` with an empty home folder (ci29: 41 passed, 0 failed), and its release 1.4 layout came out byte for byte as the recorded one (DEF sha256 `d1488326e518e6a3`); the later commits change records and documents only. It ends with a line `N passed, N
 failed`.
 
 Other targets:
